@@ -1,0 +1,90 @@
+module fxagg_broadcast
+  import fxagg_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [NORM_W-1:0]      in_data,
+
+  // slice update registers
+  input  logic [SLICES-1:0]      upd_release,
+  output logic [SLICES-1:0]      upd_valid,
+  output logic [NORM_W-1:0]      upd_data,
+
+  output logic                   empty
+);
+
+  logic [SLICES-1:0] release_near;
+  logic [SLICES-1:0] release_far;
+  logic [SLICES-1:0] busy;
+  logic              send;
+
+  // an update leaves only when every slice has a free update register
+  assign in_ready = busy == '0;
+  assign send = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_near <= '0;
+      release_far <= '0;
+      busy <= '0;
+    end else begin
+      release_near <= upd_release;
+      release_far <= release_near;
+      if (send) begin
+        busy <= '1;
+      end else begin
+        busy <= busy & ~release_far;
+      end
+    end
+  end
+
+  // trunk, the same two stages to every slice
+  logic              trunk_valid;
+  logic [NORM_W-1:0] trunk_data;
+  logic              branch_valid;
+  logic              trunk_clk;
+  logic              branch_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trunk_valid <= 1'b0;
+      branch_valid <= 1'b0;
+    end else begin
+      trunk_valid <= send;
+      branch_valid <= trunk_valid;
+    end
+  end
+
+  fxagg_clock_gate u_trunk_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (trunk_clk)
+  );
+
+  fxagg_clock_gate u_branch_gate (
+    .clk         (clk),
+    .enable      (trunk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (branch_clk)
+  );
+
+  always_ff @(posedge trunk_clk) begin
+    trunk_data <= in_data;
+  end
+
+  always_ff @(posedge branch_clk) begin
+    upd_data <= trunk_data;
+  end
+
+  assign upd_valid = {SLICES{branch_valid}};
+  assign empty = !trunk_valid && !branch_valid && busy == '0;
+
+  assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
+    else $error("update released by a slice that holds none");
+
+endmodule

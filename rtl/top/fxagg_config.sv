@@ -1,0 +1,411 @@
+module fxagg_config
+  import fxagg_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // request from the bus bridge, held while req is up
+  input  logic                       req,
+  input  logic [2:0]                 req_kind,
+  input  logic [12:0]                req_index,
+  input  logic                       req_write,
+  input  logic [31:0]                req_wdata,
+  output logic                       ack,
+  output logic                       ack_busy,
+  output logic                       ack_err,
+  output logic [31:0]                ack_rdata,
+  output logic [4:0]                 core_status,
+
+  // core state
+  input  logic                       core_up,
+  input  logic [SLICES-1:0]          busy,
+  input  logic                       top_empty,
+  input  logic [SLICES-1:0]          slice_idle,
+  output logic                       bist_hold,
+
+  // rate table
+  output logic                       rate_write,
+  output logic [3:0]                 rate_index,
+  output logic [RATE_W-1:0]          rate_wdata,
+  input  logic                       rate_rvalid,
+  input  logic [RATE_W-1:0]          rate_rdata,
+
+  // slice configuration ports
+  output logic [SLICES-1:0]          cfg_valid,
+  output logic [SLICES-1:0][1:0]     cfg_op,
+  output logic [SLICES-1:0][9:0]     cfg_addr,
+  output logic [SLICES-1:0][31:0]    cfg_wdata,
+  input  logic [SLICES-1:0]          cfg_done,
+  input  logic [SLICES-1:0][31:0]    cfg_rdata,
+  output logic [SLICES-1:0]          bist_start,
+  output logic [SLICES-1:0]          bist_check,
+  input  logic [SLICES-1:0][11:0]    bist_fail
+);
+
+  localparam int ROWS = 2;
+  localparam int ROW_SLICES = SLICES / ROWS;
+
+  localparam logic [2:0] KIND_CONTROL = 3'd0;
+  localparam logic [2:0] KIND_BIST_FAIL = 3'd1;
+  localparam logic [2:0] KIND_RATE = 3'd2;
+  localparam logic [2:0] KIND_MARKUP = 3'd3;
+  localparam logic [2:0] KIND_CREDIT = 3'd4;
+
+  // request synchronizer
+  logic req_seen;
+
+  fxagg_sync #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  // slice returns
+  logic [SLICES-1:0]             done;
+  logic [ROWS-1:0][31:0]         row_rdata;
+  logic [SLICES-1:0]             idle;
+  logic [SLICES-1:0][11:0]       fail;
+  logic                          empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else begin
+      done <= cfg_done;
+    end
+  end
+
+  // one slice op is outstanding at a time, so each row returns the OR of its answers
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_rdata[r] <= '0;
+      for (int k = 0; k < ROW_SLICES; k++) begin
+        if (cfg_done[ROW_SLICES*r + k]) begin
+          row_rdata[r] <= cfg_rdata[ROW_SLICES*r + k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    idle <= slice_idle;
+    fail <= bist_fail;
+    empty <= top_empty;
+  end
+
+  // memory test state
+  typedef enum logic [2:0] {
+    TEST_IDLE,
+    TEST_DRAIN,
+    TEST_START,
+    TEST_MARCH,
+    TEST_FINISH
+  } test_state_t;
+
+  test_state_t test_state;
+
+  // access sequencer
+  typedef enum logic [2:0] {
+    IDLE,
+    PREPARE,
+    EXECUTE,
+    WAIT_SLICE,
+    ANSWER
+  } state_t;
+
+  state_t                        state;
+  logic [2:0]                    kind;
+  logic [12:0]                   index;
+  logic                          write;
+  logic [31:0]                   wdata;
+  logic [SLICES-1:0]             pending;
+  logic [(1<<TIER_W)-1:0][MARKUP_W-1:0] markup;
+
+  // read sources, each selected where it lies and registered before the answer is chosen,
+  // because the rate table, the markups and the fail flags are spread over the west column
+  logic [11:0]                   fail_read;
+  logic                          rate_read_valid;
+  logic [RATE_W-1:0]             rate_read;
+  logic [MARKUP_W-1:0]           markup_read;
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      fail_read <= fail[index[2:0]];
+      rate_read_valid <= rate_rvalid;
+      rate_read <= rate_rdata;
+      markup_read <= markup[index[TIER_W-1:0]];
+    end
+  end
+  logic                          needs_slice;
+  logic                          issue;
+  logic [SLICES-1:0]             issue_mask;
+  logic [1:0]                    issue_op;
+  logic [9:0]                    issue_addr;
+  logic                          start_request;
+  logic                          bist_busy;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && req_seen) begin
+      kind <= req_kind;
+      index <= req_index;
+      write <= req_write;
+      wdata <= req_wdata;
+    end
+  end
+
+  always_comb begin
+    needs_slice = 1'b0;
+    issue_mask = '0;
+    issue_op = OP_MARKUP;
+    issue_addr = '0;
+    if (state == EXECUTE && core_up) begin
+      if (kind == KIND_MARKUP && write) begin
+        needs_slice = 1'b1;
+        issue_mask = '1;
+        issue_addr = {7'd0, index[TIER_W-1:0]};
+      end else if (kind == KIND_CREDIT && !bist_busy) begin
+        needs_slice = 1'b1;
+        issue_mask[index[12:10]] = 1'b1;
+        issue_op = write ? OP_CREDIT_WRITE : OP_CREDIT_READ;
+        issue_addr = index[9:0];
+      end
+    end
+  end
+
+  // a slice op waits while the memory test start is on its way to the slices
+  assign issue = needs_slice && test_state != TEST_START;
+
+  assign start_request = state == EXECUTE && core_up && kind == KIND_CONTROL && write && wdata[0];
+  assign rate_write = state == EXECUTE && core_up && kind == KIND_RATE && write;
+  assign rate_index = index[3:0];
+  assign rate_wdata = wdata[RATE_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ack <= 1'b0;
+      ack_busy <= 1'b0;
+      pending <= '0;
+      markup <= '0;
+    end else begin
+      ack_busy <= req_seen || state != IDLE;
+      case (state)
+        IDLE: begin
+          if (req_seen) begin
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          state <= EXECUTE;
+        end
+        EXECUTE: begin
+          if (issue || !needs_slice) begin
+            ack_err <= 1'b0;
+            ack_rdata <= '0;
+            if (issue) begin
+              state <= WAIT_SLICE;
+              pending <= issue_mask;
+            end else begin
+              state <= ANSWER;
+              ack <= 1'b1;
+            end
+            if (!core_up || (kind == KIND_CREDIT && bist_busy) || (kind == KIND_CONTROL && write && wdata[0] && bist_busy)) begin
+              ack_err <= 1'b1;
+            end else if (kind == KIND_BIST_FAIL) begin
+              ack_rdata <= 32'(fail_read);
+            end else if (kind == KIND_RATE && !write) begin
+              ack_rdata <= {rate_read_valid, 7'd0, rate_read};
+            end else if (kind == KIND_MARKUP) begin
+              if (write) begin
+                markup[index[TIER_W-1:0]] <= wdata[MARKUP_W-1:0];
+              end else begin
+                ack_rdata <= 32'(markup_read);
+              end
+            end
+          end
+        end
+        WAIT_SLICE: begin
+          pending <= pending & ~done;
+          if ((pending & ~done) == '0) begin
+            state <= ANSWER;
+            ack <= 1'b1;
+            ack_rdata <= row_rdata[0] | row_rdata[1];
+          end
+        end
+        ANSWER: begin
+          if (!req_seen) begin
+            state <= IDLE;
+            ack <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // slice configuration bus, two stages to every slice
+  logic [SLICES-1:0]             near_valid;
+  logic [1:0]                    near_op;
+  logic [9:0]                    near_addr;
+  logic [31:0]                   near_wdata;
+  logic [SLICES-1:0]             far_valid;
+  logic [SLICES-1:0][1:0]        far_op;
+  logic [SLICES-1:0][9:0]        far_addr;
+  logic [SLICES-1:0][31:0]       far_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_valid <= '0;
+      far_valid <= '0;
+    end else begin
+      near_valid <= issue_mask & {SLICES{issue}};
+      far_valid <= near_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      near_op <= issue_op;
+      near_addr <= issue_addr;
+      near_wdata <= wdata;
+    end
+  end
+
+  // the second stage is kept apart for each slice, so that it can sit beside the slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_far
+    always_ff @(posedge clk) begin
+      if (near_valid[s]) begin
+        far_op[s] <= near_op;
+        far_addr[s] <= near_addr;
+        far_wdata[s] <= near_wdata;
+      end
+    end
+
+    assign cfg_valid[s] = far_valid[s];
+    assign cfg_op[s] = far_op[s];
+    assign cfg_addr[s] = far_addr[s];
+    assign cfg_wdata[s] = far_wdata[s];
+  end
+
+  // memory test sequence
+  logic              check;
+  logic [1:0]        quiet_cycles;
+  logic              quiet;
+  logic [SLICES-1:0] seen;
+  logic              start_near;
+  logic              check_near;
+  logic [SLICES-1:0] start_far;
+  logic [SLICES-1:0] check_far;
+  logic              bist_done;
+  logic              bist_pass;
+  logic              all_failed;
+  logic              none_failed;
+
+  assign bist_busy = test_state != TEST_IDLE;
+
+  // the row buses and the slice access must be quiet as well as the pipelines
+  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && far_valid == '0;
+
+  always_comb begin
+    all_failed = 1'b1;
+    none_failed = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      if (fail[s] != '1) begin
+        all_failed = 1'b0;
+      end
+      if (fail[s] != '0) begin
+        none_failed = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_state <= TEST_IDLE;
+      bist_hold <= 1'b0;
+      bist_done <= 1'b0;
+      bist_pass <= 1'b0;
+      check <= 1'b0;
+      quiet_cycles <= '0;
+      seen <= '0;
+      start_near <= 1'b0;
+      check_near <= 1'b0;
+    end else begin
+      start_near <= 1'b0;
+      check_near <= 1'b0;
+      case (test_state)
+        TEST_IDLE: begin
+          if (start_request) begin
+            test_state <= TEST_DRAIN;
+            bist_hold <= 1'b1;
+            bist_done <= 1'b0;
+            bist_pass <= 1'b0;
+            check <= wdata[1];
+            quiet_cycles <= '0;
+          end
+        end
+        // four quiet cycles in a row, because a slice's idle and the top's counters
+        // see a hand-off between them in different cycles
+        TEST_DRAIN: begin
+          if (!quiet) begin
+            quiet_cycles <= '0;
+          end else if (quiet_cycles != 2'd3) begin
+            quiet_cycles <= quiet_cycles + 2'd1;
+          end else begin
+            test_state <= TEST_START;
+          end
+        end
+        TEST_START: begin
+          start_near <= 1'b1;
+          check_near <= check;
+          seen <= '0;
+          test_state <= TEST_MARCH;
+        end
+        TEST_MARCH: begin
+          seen <= seen | busy;
+          if ((seen | busy) == '1) begin
+            test_state <= TEST_FINISH;
+          end
+        end
+        TEST_FINISH: begin
+          if (busy == '0) begin
+            test_state <= TEST_IDLE;
+            bist_hold <= 1'b0;
+            bist_done <= 1'b1;
+            bist_pass <= check ? all_failed : none_failed;
+          end
+        end
+        default: begin
+          test_state <= TEST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_far <= '0;
+      check_far <= '0;
+    end else begin
+      start_far <= {SLICES{start_near}};
+      check_far <= {SLICES{check_near}};
+    end
+  end
+
+  assign bist_start = start_far;
+  assign bist_check = check_far;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_status <= '0;
+    end else begin
+      core_status <= {busy != '0 && !bist_busy, bist_pass, bist_done, bist_busy, core_up};
+    end
+  end
+
+endmodule

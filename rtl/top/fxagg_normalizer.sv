@@ -1,0 +1,219 @@
+module fxagg_normalizer
+  import fxagg_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                in_valid,
+  output logic                in_ready,
+  input  logic [LADDER_W-1:0] in_data,
+
+  output logic                out_valid,
+  input  logic                out_ready,
+  output logic [NORM_W-1:0]   out_data,
+
+  // rate table port of the configuration
+  input  logic                rate_write,
+  input  logic [3:0]          rate_index,
+  input  logic [RATE_W-1:0]   rate_wdata,
+  output logic                rate_rvalid,
+  output logic [RATE_W-1:0]   rate_rdata,
+
+  output logic                empty
+);
+
+  localparam int PARTS = 4;
+  localparam int PART_SIZE_W = SIZE_W / PARTS;
+  localparam int PART_W = PART_SIZE_W + RATE_W;
+  localparam int PRODUCT_W = SIZE_W + RATE_W;
+  localparam int SHIFTS = PRODUCT_W - 31;
+
+  // rate table
+  logic [PAIRS-1:0][RATE_W-1:0] rate;
+  logic [PAIRS-1:0]             rate_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_valid <= '0;
+    end else if (rate_write) begin
+      rate_valid[rate_index] <= rate_wdata != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rate_write) begin
+      rate[rate_index] <= rate_wdata;
+    end
+  end
+
+  // a cleared rate reads as zero, never as an old value
+  assign rate_rvalid = rate_valid[rate_index];
+  assign rate_rdata = rate_rvalid ? rate[rate_index] : '0;
+
+  // pipeline control
+  logic advance;
+  logic select_valid;
+  logic multiply_valid;
+  logic sum_valid;
+
+  assign advance = !out_valid || out_ready;
+  assign in_ready = advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      multiply_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      select_valid <= in_valid;
+      multiply_valid <= select_valid;
+      sum_valid <= multiply_valid;
+      out_valid <= sum_valid;
+    end
+  end
+
+  assign empty = !select_valid && !multiply_valid && !sum_valid && !out_valid;
+
+  // stage 1, rate lookup with one rate copy for each level's multipliers
+  logic                                      select_clk;
+  logic [LADDER_W-1:0]                       select_data;
+  logic                                      select_rate_ok;
+  logic [LEVELS-1:0][RATE_W-1:0]             select_rate;
+
+  fxagg_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (advance && in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_data <= in_data;
+    select_rate_ok <= rate_valid[in_data[8:5]];
+    select_rate <= {LEVELS{rate[in_data[8:5]]}};
+  end
+
+  // stage 2, partial products of five size bits each
+  logic                                      multiply_clk;
+  logic [HEADER_W-1:0]                       multiply_header;
+  logic                                      multiply_rate_ok;
+  logic [LEVELS-1:0][PRICE_W-1:0]            multiply_price;
+  logic [LEVELS-1:0][SIZE_W-1:0]             multiply_size;
+  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  multiply_part;
+
+  fxagg_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (advance && select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
+    multiply_header <= select_data[HEADER_W-1:0];
+    multiply_rate_ok <= select_rate_ok;
+    for (int i = 0; i < LEVELS; i++) begin
+      multiply_price[i] <= select_data[HEADER_W + RAW_LEVEL_W*i +: PRICE_W];
+      multiply_size[i] <= select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W +: SIZE_W];
+      for (int j = 0; j < PARTS; j++) begin
+        multiply_part[i][j] <= select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W + PART_SIZE_W*j +: PART_SIZE_W] * select_rate[i];
+      end
+    end
+  end
+
+  // stage 3, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
+  // taken straight from p because ceil(ceil(p / 2^16) / 2^e) = ceil(p / 2^(16+e)). The notional
+  // never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
+  logic                                      sum_clk;
+  logic [HEADER_W-1:0]                       sum_header;
+  logic                                      sum_rate_ok;
+  logic [LEVELS-1:0][PRICE_W-1:0]            sum_price;
+  logic [LEVELS-1:0][SIZE_W-1:0]             sum_size;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          sum_product;
+  logic [LEVELS-1:0][SHIFTS-1:0]             sum_lead;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          product;
+  logic [LEVELS-1:0][SHIFTS-1:0]             lead;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      product[i] = '0;
+      for (int j = 0; j < PARTS; j++) begin
+        product[i] = product[i] + (PRODUCT_W'(multiply_part[i][j]) << (PART_SIZE_W*j));
+      end
+      lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
+      for (int k = 1; k < SHIFTS; k++) begin
+        lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
+      end
+    end
+  end
+
+  fxagg_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (advance && multiply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_header <= multiply_header;
+    sum_rate_ok <= multiply_rate_ok;
+    sum_price <= multiply_price;
+    sum_size <= multiply_size;
+    sum_product <= product;
+    sum_lead <= lead;
+  end
+
+  // stage 4, notional code from the selected mantissa, plus one if any lower bit is set
+  logic                                      code_clk;
+  logic [LEVELS-1:0][NOTIONAL_W-1:0]         code;
+  logic [LEVELS-1:0][3:0]                    shift;
+  logic [LEVELS-1:0][SHIFTS-1:0]             below;
+  logic [LEVELS-1:0]                         sticky;
+  logic [LEVELS-1:0][15:0]                   truncated;
+  logic [LEVELS-1:0][16:0]                   mantissa;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      shift[i] = '0;
+      sticky[i] = 1'b0;
+      truncated[i] = '0;
+      below[i][0] = sum_product[i][15:0] != '0;
+      for (int k = 1; k < SHIFTS; k++) begin
+        below[i][k] = below[i][k-1] || sum_product[i][k+15];
+      end
+      for (int k = 0; k < SHIFTS; k++) begin
+        if (sum_lead[i][k]) begin
+          shift[i] = shift[i] | 4'(k);
+          sticky[i] = sticky[i] | below[i][k];
+          truncated[i] = truncated[i] | sum_product[i][k+16 +: 16];
+        end
+      end
+      mantissa[i] = 17'(truncated[i]) + 17'(sticky[i]);
+      if (sum_size[i] == '0) begin
+        code[i] = '0;
+      end else if (!sum_rate_ok) begin
+        code[i] = NOTIONAL_NONE;
+      end else if (mantissa[i][16]) begin
+        code[i] = {shift[i] + 4'd1, 16'h8000};
+      end else begin
+        code[i] = {shift[i], mantissa[i][15:0]};
+      end
+    end
+  end
+
+  fxagg_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (advance && sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    out_data[HEADER_W-1:0] <= sum_header;
+    for (int i = 0; i < LEVELS; i++) begin
+      out_data[HEADER_W + LEVEL_W*i +: LEVEL_W] <= {code[i], sum_size[i], sum_price[i]};
+    end
+  end
+
+endmodule
