@@ -1,0 +1,123 @@
+BUILD ?= build
+TOP_BUILD ?= $(BUILD)/fxagg
+TOP_CORES ?= 4
+TOP_CONFIG := $(CURDIR)/flow/top/config.mk
+TOP_SDC ?= flow/constraints/fxagg_func.sdc
+FXAGG_SLICE_VIEWS ?= $(abspath $(BUILD))/fxagg_slice
+export FXAGG_SLICE_VIEWS
+
+TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/fxagg/base
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LIBS := $(TOP_PLATFORM)/lib/NLDM
+
+# Each stage keeps a digest of its inputs and runs again only when that digest changes.
+# The digest file is rewritten only when its text differs, so make sees a content change
+# as a newer file and nothing else.
+define top_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis: the top's RTL only, the slice as a black box from its Liberty
+TOP_RTL := rtl/fxagg_pkg.sv $(filter-out rtl/fxagg_pkg.sv rtl/models/% rtl/slice/% rtl/mem/%,$(sort $(shell find rtl -name '*.sv')))
+TOP_SYNTH_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
+                  $(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*))) \
+                  $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
+TOP_SYNTH_ENV := \
+  RESULTS_DIR=$(abspath $(TOP_BUILD))/synth \
+  REPORTS_DIR=$(abspath $(TOP_BUILD))/synth \
+  NUM_CORES=$(TOP_CORES) \
+  DESIGN_NAME=fxagg \
+  SYNTH_RTL_FILES="$(TOP_RTL)" \
+  SYNTH_LIB_FILES="$(TOP_SYNTH_LIBS)" \
+  TECH_LEF=$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF=$(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  ADDITIONAL_LEFS="$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef" \
+  SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+  TIEHI_CELL_AND_PORT="TIEHIx1_ASAP7_75t_R H" \
+  TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_R L" \
+  MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_R A Y" \
+  SIGNOFF_SDC_DIR=/opt/signoff \
+  SDC_FILE=$(TOP_SDC)
+
+$(TOP_BUILD)/synth.inputs: FORCE
+	$(call top_digest,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_SYNTH_LIBS) $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef,$(TOP_SYNTH_ENV))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	mkdir -p $(TOP_BUILD)/synth
+	env $(TOP_SYNTH_ENV) gatesyn tools/synth.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+	cp $(TOP_BUILD)/synth/1_2_yosys.v $@
+
+# floorplan, pins and grid, then placement, by the stock flow with the place-and-route tool
+TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
+
+TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_CONFIG) \
+  flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/keepouts.tcl \
+  $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
+
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
+	$(call top_digest,$(TOP_FLOORPLAN_INPUTS),$(TOP_CORES))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS_MAKE) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/fxagg_bumps.toml $(TOP_BUILD)/bumps.toml
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) tools/hooks/post_detail_place.tcl flow/place_repair.tcl flow/report_place.tcl,$(TOP_CORES))
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
+	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS_MAKE) do-place
+	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_ORFS)/reports/asap7/fxagg/base/3_place_timing.rpt $(TOP_BUILD)/place_timing.rpt
+
+.PHONY: top-synth top-floorplan top-place top-early FORCE
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/placed.odb
+
+top-early: $(TOP_BUILD)/placed.odb
+	signoff run signoff/fxagg.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early
+
+# static drop of the top's grid from the bumps, at estimated loads
+TOP_TYPICAL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_RVT_TT_nldm_*.lib*)) \
+                    $(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_LVT_TT_nldm_*.lib*))) \
+                    $(FXAGG_SLICE_VIEWS)/fxagg_slice_typical.lib
+
+.PHONY: top-grid
+top-grid: $(TOP_BUILD)/placed.odb
+	GRID_LIBS="$(TOP_TYPICAL_LIBS)" GRID_DB=$(abspath $(TOP_BUILD))/placed.odb GRID_SDC=$(TOP_SDC) \
+	GRID_BUMPS=$(abspath $(TOP_BUILD))/bumps.toml GRID_OUT=$(abspath $(TOP_BUILD))/grid \
+	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/grid_drop.tcl > $(TOP_BUILD)/grid.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/grid.log; exit 1; }
+	grep '^grid:' $(TOP_BUILD)/grid.log
+
+# global route of the placed top, the middle channel's usage and a picture of the congestion
+TOP_PICTURE_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
+
+.PHONY: top-congestion
+top-congestion: $(TOP_BUILD)/placed.odb
+	CONGESTION_DB=$(abspath $(TOP_BUILD))/placed.odb CONGESTION_OUT=$(abspath $(TOP_BUILD))/congestion \
+	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/congestion.tcl > $(TOP_BUILD)/congestion.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/congestion.log; exit 1; }
+	sed -n '/GRT-0096/,/^Total/p' $(TOP_BUILD)/congestion.log
+	grep 'GRT-9010\|GRT-9011\|^channel:' $(TOP_BUILD)/congestion.log
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(abspath $(TOP_BUILD))/placed.def \
+	PICTURE_OUT=$(abspath $(TOP_BUILD))/congestion/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/top/congestion_picture.tcl > $(TOP_BUILD)/congestion_picture.log 2>&1
+	test -s $(TOP_BUILD)/congestion/congestion.png

@@ -1,0 +1,1 @@
+source $::env(PINS_TCL)
