@@ -1,0 +1,76 @@
+BUILD ?= build
+PYTHON ?= python3
+
+.PHONY: all test ci bench bench-slice bench-top mutants mutants-slice mutants-top model cases model-test \
+  flow-ci slice-slack slice-legal top-check top-slack top-legal pictures
+
+all: test
+
+-include tools/flow.mk
+-include tools/flow_top.mk
+
+# function, at both levels; the slice is tested where it stands in the top's bench
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/fxagg_slice.toml --only lock,design,bench --out $(BUILD)/signoff/fxagg_slice.bench
+
+bench-top:
+	signoff run signoff/fxagg.toml --only lock,design,bench --out $(BUILD)/signoff/fxagg.bench
+
+mutants: mutants-slice mutants-top
+
+mutants-slice:
+	signoff run signoff/fxagg_slice.toml --only lock,mutants --out $(BUILD)/signoff/fxagg_slice.mutants
+
+mutants-top:
+	signoff run signoff/fxagg.toml --only lock,mutants --out $(BUILD)/signoff/fxagg.mutants
+
+# reference model and its cases
+model-test:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+cases:
+	$(PYTHON) model/gen_cases.py tests/cases
+
+# murphi models of the credit buffer, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model/murphi
+
+# layout at full size, as far as it goes, with its own checks
+slice-slack: slice-place
+	$(PYTHON) flow/check_slack.py fxagg_slice place $(SLICE_REPORTS)/3_place_timing.rpt
+
+top-check: top-place
+	$(PYTHON) flow/check_floorplan.py top $(TOP_BUILD)/placed.def --config flow/top/config.mk \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(SLICE_VIEWS)/fxagg_slice.lef
+
+top-slack: top-place
+	$(PYTHON) flow/check_slack.py fxagg place $(TOP_BUILD)/place_timing.rpt
+
+# legal macros and a connected grid on each placed level
+slice-legal: slice-place
+	signoff run signoff/fxagg_slice.toml --only macros,grid -D layout=$(SLICE_RESULTS)/3_place.def --out $(BUILD)/signoff/fxagg_slice.placed
+
+top-legal: top-place
+	signoff run signoff/fxagg.toml --only macros,grid -D layout=$(abspath $(TOP_BUILD))/placed.def --out $(BUILD)/signoff/fxagg.placed
+
+# the top reads the slice's abstract, so the slice goes first
+flow-ci: slice-check slice-slack slice-legal slice-early slice-abstract top-check top-slack top-legal top-early
+
+test: model-test bench
+
+ci: model-test bench mutants flow-ci
+
+# layout pictures in doc/images, drawn from the placed DEFs
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+pictures: slice-place top-place
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_OUT=doc/images/slice_place.png \
+	  PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/fxagg_slice.lef" PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_OUT=doc/images/top_place.png \
+	  PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl

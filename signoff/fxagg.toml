@@ -1,0 +1,68 @@
+include = "signoff/fxagg.limits.toml"
+design = "design.json"
+
+# the layout that the layout checks read; CI points it at the placed DEF
+[vars]
+layout = "build/fxagg/final.def"
+
+[files]
+synth = "build/fxagg/synth.v"
+def = "$layout"
+gds = "build/fxagg/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fxagg_slice"
+lef = "build/fxagg_slice/fxagg_slice.lef"
+gds = "build/fxagg_slice/final.gds"
+lib = { slow = "build/fxagg_slice/fxagg_slice_slow.lib", fast = "build/fxagg_slice/fxagg_slice_fast.lib", typical = "build/fxagg_slice/fxagg_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fxagg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fxagg_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/fxagg_bist.sdc"]
+
+# the specification's choice of driver and load at every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "core reset from outside, asserted at any time; both edges pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pin drives the core reset directly, for scan control"
+
+# the sustained workload's steady window gives the peak-load activity
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# scan chains are stitched in layout; the RTL ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
