@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 .PHONY: all test ci bench bench-slice bench-top mutants mutants-slice mutants-top model cases model-test \
-  flow-ci slice-slack slice-legal top-check top-slack top-legal pictures
+  flow-ci slice-slack slice-legal slice-layout top-check top-slack top-legal top-layout pictures
 
 all: test
 
@@ -57,8 +57,18 @@ slice-legal: slice-place
 top-legal: top-place
 	signoff run signoff/fxagg.toml --only macros,grid -D layout=$(abspath $(TOP_BUILD))/placed.def --out $(BUILD)/signoff/fxagg.placed
 
+# SLVT share, slice utilization and the top's channels, which sign-off does not judge
+LAYOUT_LEFS = $(addprefix --lef ,$(PICTURE_LEFS))
+
+slice-layout: slice-place
+	$(PYTHON) flow/check_layout.py slvt,utilization $(SLICE_RESULTS)/3_place.def $(LAYOUT_LEFS)
+
+top-layout: top-place
+	$(PYTHON) flow/check_layout.py slvt,channels $(TOP_BUILD)/placed.def $(LAYOUT_LEFS) --lef $(SLICE_VIEWS)/fxagg_slice.lef
+
 # the top reads the slice's abstract, so the slice goes first
-flow-ci: slice-check slice-slack slice-legal slice-early slice-abstract top-check top-slack top-legal top-early
+flow-ci: slice-check slice-slack slice-legal slice-layout slice-early slice-abstract \
+  top-check top-slack top-legal top-layout top-early
 
 test: model-test bench
 
