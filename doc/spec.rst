@@ -183,7 +183,7 @@ unit                   function
 ====================== ==========================================================
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
-broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, tracking of each slice's update register
+broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, a branch register for each column of two slices, tracking of each slice's update register
 fill router            port register of the fill port, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
@@ -211,21 +211,21 @@ The count runs from the edge on which the update is accepted at the ladder port 
 stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
-normalizer                                    4      5
-broadcast trunk, slice input register         2      7
-first credit and ladder read issued           1      8
-the other seven provider reads                7      15
-macro, output register, credit forwarding     3      18
-screen                                        1      19
-sort of each provider's levels                1      20
-tournament                                    2      22
-running merge                                 1      23
-book FIFO                                     1      24
-row chain, egress register                    2      26
-total                                         26
+normalizer                                    5      6
+broadcast trunk, slice input register         2      8
+first credit and ladder read issued           1      9
+the other seven provider reads                7      16
+macro, output register, credit forwarding     3      19
+screen                                        1      20
+sort of each provider's levels                1      21
+tournament                                    2      23
+running merge                                 1      24
+book FIFO                                     1      25
+row chain, egress register                    2      27
+total                                         27
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 6 cycles are spare. The normalizer takes four stages, one more than planned, because three did not fit 833 ps at the slow corner. The rebuild of taker pair k reads provider step c on edge 8 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 33 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 5 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 34 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -366,7 +366,7 @@ Core reset
 
 ``lad_ready`` and ``fil_ready`` are driven from registers, which are cleared from the synchronizer's output. They fall on the edge after it, one edge before the core reset is asserted at the top's logic and the slices and two edges before the core logic is cleared, and they stay low until the memory clear has ended in every slice. Neither ready is ever driven combinationally from ``rst_n``, so both change only on a clock edge. ``bk0_valid`` and ``bk1_valid`` are registers, low through reset and the clear.
 
-The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge.
+The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets.
 
 A core reset alone clears the whole core domain. The rate valid bits, the markups, the BIST flags and status, every pipeline, update register, credit buffer and book FIFO are cleared, and the memory clear runs again in every slice. The clear writes the 256 words of each macro in parallel and takes about 256 cycles. An AHB access that needs the core is answered with ERROR from the moment the bridge sees the core in reset until the clear ends. The exact edges are given in doc/interface.rst.
 

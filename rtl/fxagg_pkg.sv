@@ -7,6 +7,18 @@ package fxagg_pkg;
   localparam int PROVIDERS_PER_CYCLE = 4;
 `endif
   localparam int SLICES = 8;
+  localparam int COLUMNS = SLICES / 2;
+
+  // copies of the core reset, one for each top unit
+  localparam int TOP_RESETS = 8;
+  localparam int RESET_INGRESS = 0;
+  localparam int RESET_NORMALIZER = 1;
+  localparam int RESET_BROADCAST = 2;
+  localparam int RESET_FILL = 3;
+  localparam int RESET_NORTH_CHAIN = 4;
+  localparam int RESET_SOUTH_CHAIN = 5;
+  localparam int RESET_EGRESS = 6;
+  localparam int RESET_CONFIG = 7;
   localparam int TAKERS = 256;
   localparam int SLICE_TAKERS = 32;
   localparam int PROVIDERS = 32;

@@ -41,7 +41,7 @@ module fxagg
   // slice side
   logic [SLICES-1:0]                    slice_rst_n;
   logic [SLICES-1:0]                    upd_valid;
-  logic [NORM_W-1:0]                    upd_data;
+  logic [COLUMNS-1:0][NORM_W-1:0]       upd_data;
   logic [SLICES-1:0]                    upd_release;
   logic [SLICES-1:0]                    slice_fil_valid;
   logic [SLICES-1:0][SLICE_FILL_W-1:0]  slice_fil_data;
@@ -89,7 +89,7 @@ module fxagg
   end
 
   // reset and port control
-  logic                                 core_rst_n;
+  logic [TOP_RESETS-1:0]                core_rst_n;
   logic                                 reset_open;
   logic                                 ports_open;
   logic                                 core_up;
@@ -128,7 +128,7 @@ module fxagg
 
   fxagg_ladder_ingress u_ingress (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_INGRESS]),
     .scan_en     (scan_en),
     .open        (ports_open),
     .lad_valid   (lad_valid),
@@ -142,7 +142,7 @@ module fxagg
 
   fxagg_normalizer u_normalizer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_NORMALIZER]),
     .scan_en     (scan_en),
     .in_valid    (ingress_valid),
     .in_ready    (ingress_ready),
@@ -160,7 +160,7 @@ module fxagg
 
   fxagg_broadcast u_broadcast (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_BROADCAST]),
     .scan_en     (scan_en),
     .in_valid    (norm_valid),
     .in_ready    (norm_ready),
@@ -176,7 +176,7 @@ module fxagg
 
   fxagg_fill_router u_fill (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[RESET_FILL]),
     .scan_en          (scan_en),
     .open             (ports_open),
     .fil_valid        (fil_valid),
@@ -203,7 +203,7 @@ module fxagg
     .ROW (0)
   ) u_north_chain (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_NORTH_CHAIN]),
     .scan_en   (scan_en),
     .bk_valid  (slice_bk_valid[3:0]),
     .bk_ready  (slice_bk_ready[3:0]),
@@ -218,7 +218,7 @@ module fxagg
     .ROW (1)
   ) u_south_chain (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RESET_SOUTH_CHAIN]),
     .scan_en   (scan_en),
     .bk_valid  (slice_bk_valid[7:4]),
     .bk_ready  (slice_bk_ready[7:4]),
@@ -231,7 +231,7 @@ module fxagg
 
   fxagg_book_egress u_egress (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_EGRESS]),
     .scan_en     (scan_en),
     .north_valid (north_valid),
     .north_ready (north_ready),
@@ -261,11 +261,19 @@ module fxagg
   logic [31:0]           ack_rdata;
   logic [4:0]            core_status;
 
-  assign top_empty = ingress_empty && norm_empty && broadcast_empty && fill_empty && north_empty && south_empty && egress_empty;
+  // Each unit's empty flag is registered beside the unit, so the configuration unit sees the
+  // AND of all flags exactly one cycle late, and no wire crosses the die inside that cycle.
+  logic [6:0]            unit_empty;
+
+  always_ff @(posedge clk) begin
+    unit_empty <= {ingress_empty, norm_empty, broadcast_empty, fill_empty, north_empty, south_empty, egress_empty};
+  end
+
+  assign top_empty = unit_empty == '1;
 
   fxagg_config u_config (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RESET_CONFIG]),
     .req         (req),
     .req_kind    (req_kind),
     .req_index   (req_index),
@@ -327,7 +335,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[0]),
     .upd_valid   (upd_valid[0]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[0]),
     .upd_release (upd_release[0]),
     .fil_valid   (slice_fil_valid[0]),
     .fil_data    (slice_fil_data[0]),
@@ -355,7 +363,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[1]),
     .upd_valid   (upd_valid[1]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[1]),
     .upd_release (upd_release[1]),
     .fil_valid   (slice_fil_valid[1]),
     .fil_data    (slice_fil_data[1]),
@@ -383,7 +391,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[2]),
     .upd_valid   (upd_valid[2]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[2]),
     .upd_release (upd_release[2]),
     .fil_valid   (slice_fil_valid[2]),
     .fil_data    (slice_fil_data[2]),
@@ -411,7 +419,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[3]),
     .upd_valid   (upd_valid[3]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[3]),
     .upd_release (upd_release[3]),
     .fil_valid   (slice_fil_valid[3]),
     .fil_data    (slice_fil_data[3]),
@@ -439,7 +447,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[4]),
     .upd_valid   (upd_valid[4]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[0]),
     .upd_release (upd_release[4]),
     .fil_valid   (slice_fil_valid[4]),
     .fil_data    (slice_fil_data[4]),
@@ -467,7 +475,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[5]),
     .upd_valid   (upd_valid[5]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[1]),
     .upd_release (upd_release[5]),
     .fil_valid   (slice_fil_valid[5]),
     .fil_data    (slice_fil_data[5]),
@@ -495,7 +503,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[6]),
     .upd_valid   (upd_valid[6]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[2]),
     .upd_release (upd_release[6]),
     .fil_valid   (slice_fil_valid[6]),
     .fil_data    (slice_fil_data[6]),
@@ -523,7 +531,7 @@ module fxagg
     .clk         (clk),
     .rst_n       (slice_rst_n[7]),
     .upd_valid   (upd_valid[7]),
-    .upd_data    (upd_data),
+    .upd_data    (upd_data[3]),
     .upd_release (upd_release[7]),
     .fil_valid   (slice_fil_valid[7]),
     .fil_data    (slice_fil_data[7]),

@@ -12,7 +12,7 @@ module fxagg_broadcast
   // slice update registers
   input  logic [SLICES-1:0]      upd_release,
   output logic [SLICES-1:0]      upd_valid,
-  output logic [NORM_W-1:0]      upd_data,
+  output logic [COLUMNS-1:0][NORM_W-1:0] upd_data,
 
   output logic                   empty
 );
@@ -42,20 +42,21 @@ module fxagg_broadcast
     end
   end
 
-  // trunk, the same two stages to every slice
-  logic              trunk_valid;
-  logic [NORM_W-1:0] trunk_data;
-  logic              branch_valid;
-  logic              trunk_clk;
-  logic              branch_clk;
+  // Trunk, the same two stages to every slice. The branch stage is kept apart for each column,
+  // so that it can sit in the middle channel between the column's two slices.
+  logic                    trunk_valid;
+  logic [NORM_W-1:0]       trunk_data;
+  logic [SLICES-1:0]       branch_valid;
+  logic                    trunk_clk;
+  logic [COLUMNS-1:0]      branch_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trunk_valid <= 1'b0;
-      branch_valid <= 1'b0;
+      branch_valid <= '0;
     end else begin
       trunk_valid <= send;
-      branch_valid <= trunk_valid;
+      branch_valid <= {SLICES{trunk_valid}};
     end
   end
 
@@ -66,23 +67,25 @@ module fxagg_broadcast
     .gated_clk   (trunk_clk)
   );
 
-  fxagg_clock_gate u_branch_gate (
-    .clk         (clk),
-    .enable      (trunk_valid),
-    .test_enable (scan_en),
-    .gated_clk   (branch_clk)
-  );
-
   always_ff @(posedge trunk_clk) begin
     trunk_data <= in_data;
   end
 
-  always_ff @(posedge branch_clk) begin
-    upd_data <= trunk_data;
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    fxagg_clock_gate u_branch_gate (
+      .clk         (clk),
+      .enable      (trunk_valid),
+      .test_enable (scan_en),
+      .gated_clk   (branch_clk[c])
+    );
+
+    always_ff @(posedge branch_clk[c]) begin
+      upd_data[c] <= trunk_data;
+    end
   end
 
-  assign upd_valid = {SLICES{branch_valid}};
-  assign empty = !trunk_valid && !branch_valid && busy == '0;
+  assign upd_valid = branch_valid;
+  assign empty = !trunk_valid && branch_valid == '0 && busy == '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
     else $error("update released by a slice that holds none");

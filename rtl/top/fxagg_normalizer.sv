@@ -55,6 +55,7 @@ module fxagg_normalizer
   logic advance;
   logic select_valid;
   logic multiply_valid;
+  logic compress_valid;
   logic sum_valid;
 
   assign advance = !out_valid || out_ready;
@@ -64,17 +65,19 @@ module fxagg_normalizer
     if (!rst_n) begin
       select_valid <= 1'b0;
       multiply_valid <= 1'b0;
+      compress_valid <= 1'b0;
       sum_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (advance) begin
       select_valid <= in_valid;
       multiply_valid <= select_valid;
-      sum_valid <= multiply_valid;
+      compress_valid <= multiply_valid;
+      sum_valid <= compress_valid;
       out_valid <= sum_valid;
     end
   end
 
-  assign empty = !select_valid && !multiply_valid && !sum_valid && !out_valid;
+  assign empty = !select_valid && !multiply_valid && !compress_valid && !sum_valid && !out_valid;
 
   // stage 1, rate lookup with one rate copy for each level's multipliers
   logic                                      select_clk;
@@ -95,13 +98,40 @@ module fxagg_normalizer
     select_rate <= {LEVELS{rate[in_data[8:5]]}};
   end
 
-  // stage 2, partial products of five size bits each
+  // stage 2, each part of five size bits times the rate, reduced to a sum and a carry word by
+  // three carry-save rows. Both words stay below 2^29 because they add up to the part, so
+  // PART_W bits hold them exactly.
   logic                                      multiply_clk;
   logic [HEADER_W-1:0]                       multiply_header;
   logic                                      multiply_rate_ok;
   logic [LEVELS-1:0][PRICE_W-1:0]            multiply_price;
   logic [LEVELS-1:0][SIZE_W-1:0]             multiply_size;
-  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  multiply_part;
+  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  multiply_sum;
+  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  multiply_carry;
+  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  part_sum;
+  logic [LEVELS-1:0][PARTS-1:0][PART_W-1:0]  part_carry;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      for (int j = 0; j < PARTS; j++) begin
+        logic [PART_SIZE_W-1:0]              bits;
+        logic [PART_SIZE_W-1:0][PART_W-1:0]  row;
+        logic [PART_W-1:0]                   sum;
+        logic [PART_W-1:0]                   carry;
+        bits = select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W + PART_SIZE_W*j +: PART_SIZE_W];
+        for (int k = 0; k < PART_SIZE_W; k++) begin
+          row[k] = bits[k] ? PART_W'(select_rate[i]) << k : '0;
+        end
+        sum = row[0];
+        carry = row[1];
+        for (int k = 2; k < PART_SIZE_W; k++) begin
+          {sum, carry} = {sum ^ carry ^ row[k], ((sum & carry) | (sum & row[k]) | (carry & row[k])) << 1};
+        end
+        part_sum[i][j] = sum;
+        part_carry[i][j] = carry;
+      end
+    end
+  end
 
   fxagg_clock_gate u_multiply_gate (
     .clk         (clk),
@@ -116,13 +146,70 @@ module fxagg_normalizer
     for (int i = 0; i < LEVELS; i++) begin
       multiply_price[i] <= select_data[HEADER_W + RAW_LEVEL_W*i +: PRICE_W];
       multiply_size[i] <= select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W +: SIZE_W];
+    end
+    multiply_sum <= part_sum;
+    multiply_carry <= part_carry;
+  end
+
+  // stage 3, the eight words of each level reduced to two by four carry-save rows. Every
+  // partial total is at most the product, which is below 2^44, so PRODUCT_W bits are exact.
+  logic                                      compress_clk;
+  logic [HEADER_W-1:0]                       compress_header;
+  logic                                      compress_rate_ok;
+  logic [LEVELS-1:0][PRICE_W-1:0]            compress_price;
+  logic [LEVELS-1:0][SIZE_W-1:0]             compress_size;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          compress_sum;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          compress_carry;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          total_sum;
+  logic [LEVELS-1:0][PRODUCT_W-1:0]          total_carry;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      logic [2*PARTS-1:0][PRODUCT_W-1:0] word;
+      int                                count;
       for (int j = 0; j < PARTS; j++) begin
-        multiply_part[i][j] <= select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W + PART_SIZE_W*j +: PART_SIZE_W] * select_rate[i];
+        word[2*j] = PRODUCT_W'(multiply_sum[i][j]) << (PART_SIZE_W*j);
+        word[2*j+1] = PRODUCT_W'(multiply_carry[i][j]) << (PART_SIZE_W*j);
       end
+
+      // each row takes three words from the front and appends their sum and carry
+      count = 2*PARTS;
+      while (count > 2) begin
+        logic [PRODUCT_W-1:0] a;
+        logic [PRODUCT_W-1:0] b;
+        logic [PRODUCT_W-1:0] c;
+        a = word[0];
+        b = word[1];
+        c = word[2];
+        for (int k = 0; k < 2*PARTS-3; k++) begin
+          word[k] = word[k+3];
+        end
+        word[count-3] = a ^ b ^ c;
+        word[count-2] = ((a & b) | (a & c) | (b & c)) << 1;
+        count = count - 1;
+      end
+      total_sum[i] = word[0];
+      total_carry[i] = word[1];
     end
   end
 
-  // stage 3, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
+  fxagg_clock_gate u_compress_gate (
+    .clk         (clk),
+    .enable      (advance && multiply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compress_clk)
+  );
+
+  always_ff @(posedge compress_clk) begin
+    compress_header <= multiply_header;
+    compress_rate_ok <= multiply_rate_ok;
+    compress_price <= multiply_price;
+    compress_size <= multiply_size;
+    compress_sum <= total_sum;
+    compress_carry <= total_carry;
+  end
+
+  // stage 4, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
   // taken straight from p because ceil(ceil(p / 2^16) / 2^e) = ceil(p / 2^(16+e)). The notional
   // never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
   logic                                      sum_clk;
@@ -137,10 +224,7 @@ module fxagg_normalizer
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      product[i] = '0;
-      for (int j = 0; j < PARTS; j++) begin
-        product[i] = product[i] + (PRODUCT_W'(multiply_part[i][j]) << (PART_SIZE_W*j));
-      end
+      product[i] = compress_sum[i] + compress_carry[i];
       lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
       for (int k = 1; k < SHIFTS; k++) begin
         lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
@@ -150,21 +234,21 @@ module fxagg_normalizer
 
   fxagg_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (advance && multiply_valid),
+    .enable      (advance && compress_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_header <= multiply_header;
-    sum_rate_ok <= multiply_rate_ok;
-    sum_price <= multiply_price;
-    sum_size <= multiply_size;
+    sum_header <= compress_header;
+    sum_rate_ok <= compress_rate_ok;
+    sum_price <= compress_price;
+    sum_size <= compress_size;
     sum_product <= product;
     sum_lead <= lead;
   end
 
-  // stage 4, notional code from the selected mantissa, plus one if any lower bit is set
+  // stage 5, notional code from the selected mantissa, plus one if any lower bit is set
   logic                                      code_clk;
   logic [LEVELS-1:0][NOTIONAL_W-1:0]         code;
   logic [LEVELS-1:0][3:0]                    shift;

@@ -9,7 +9,7 @@ module fxagg_reset_ctrl
 
   // port readiness, low from the synchronizer output on
   output logic              ports_open,
-  output logic              core_rst_n,
+  output logic [TOP_RESETS-1:0] core_rst_n,
   output logic [SLICES-1:0] slice_rst_n,
   output logic              core_up,
   output logic [SLICES-1:0] busy
@@ -31,10 +31,14 @@ module fxagg_reset_ctrl
 
   assign source = test_mode ? rst_n : synced;
 
-  // the top's own logic is reset in the same cycle as the slices
+  // The top's own logic is reset in the same cycle as the slices. Each unit and each slice
+  // takes its own copy of the last stage, so that no single register drives the whole die.
+  logic own_rst_n;
+
   always_ff @(posedge clk) begin
     middle <= source;
-    core_rst_n <= middle;
+    own_rst_n <= middle;
+    core_rst_n <= {TOP_RESETS{middle}};
     slice_rst_n <= {SLICES{middle}};
   end
 
@@ -46,7 +50,7 @@ module fxagg_reset_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!own_rst_n) begin
       seen <= '0;
     end else begin
       seen <= seen | busy;
@@ -54,7 +58,7 @@ module fxagg_reset_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!source || !core_rst_n) begin
+    if (!source || !own_rst_n) begin
       core_up <= 1'b0;
     end else if (seen == '1 && busy == '0) begin
       core_up <= 1'b1;
