@@ -8,6 +8,7 @@ all: test
 
 -include tools/flow.mk
 -include tools/flow_top.mk
+-include tools/gatesim.mk
 
 # function, at both levels; the slice is tested where it stands in the top's bench
 bench: bench-slice bench-top
