@@ -69,6 +69,16 @@ Area is the placed standard-cell area without macros.
      - not run
      - about 6,450 (own cells)
      - top_place.rst
+   * - gate-level simulation
+     - both
+     - placement (slice), synthesis (top), four states, zero delay
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gatesim.rst
 
 The top's grid run rests on estimated loads (1.23 W, the timer's default activity on the placed
 slice), not on the workload's power, so its 1.65% is an estimate.
