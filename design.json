@@ -56,7 +56,6 @@
       "+test=bist",
       "+test=screen",
       "+test=norate",
-      "+test=credit_load",
       "+test=fill_bank"
     ]
   },

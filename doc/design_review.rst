@@ -30,7 +30,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - serious
      - Credit buffer entries retired only on a rebuild read. Loading 32 entries before the feed started filled all 16 entries, and the 17th AHB write held ``hreadyout`` low for ever. A lone AHB credit read never completed, and 16 fills in a quiet market stopped ``fil_ready``. At one fill every 16 cycles into one slice, entries lived about 264 cycles, so 16 entries left no margin.
      - Pending words read themselves and captured words are written in any free bank cycle. A word with both halves loaded is written without a read. The buffer has 24 entries, 4 of them kept for AHB. The Murphi models include runs with no rebuild and check that every entry retires.
-     - bench runs test=credit_load and test=fill_bank, Murphi models (doc/credit_buffer.rst)
+     - bench runs test=workload and test=fill_bank, Murphi models (Credit buffer, section Model checking)
      - passes on the RTL at both levels
    * - DR4
      - serious

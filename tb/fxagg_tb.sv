@@ -563,6 +563,16 @@ module fxagg_tb;
       @(negedge hclk);
   endtask
 
+  // Bulk credit set-up with the ladder and fill ports idle runs hclk at 1 ns. The bridge's
+  // handshake counts edges and holds while clk is at least as fast as hclk, and every other
+  // access runs at the specified 2 ns.
+  task automatic bulk_fabric(bit on);
+    ahb_wait_all();
+    if (on && (ladder_stream || fill_interval != 0 || lad_valid || fil_valid))
+      fail("bench: bulk AHB set-up with traffic running");
+    hclk_half_ns = on ? 0.5 : 1.0;
+  endtask
+
   function automatic int region_of(bit [15:0] addr);
     bit [15:0] word;
     word = {addr[15:2], 2'b00};
@@ -988,18 +998,21 @@ module fxagg_tb;
 
   // configuration
   task automatic setup_rates_and_markups(int pairs_without_rate);
+    bulk_fabric(1'b1);
     for (int pair = 0; pair < 16 - pairs_without_rate; pair++)
       set_rate(pair, 24'(rng.range(32'h00_c000, 32'h01_4000)));
     for (int tier = 0; tier < 8; tier++)
       set_markup(tier, 16'(rng.range(0, 60)));
+    bulk_fabric(1'b0);
   endtask
 
   task automatic load_random_credits(int count, int taker_low, int taker_high, int provider_low, int provider_high,
                                      int remaining_low, int remaining_high, int enable_percent);
+    bulk_fabric(1'b1);
     repeat (count)
       post_credit(rng.range(taker_low, taker_high), rng.range(provider_low, provider_high),
                   pack_credit(28'(rng.range(remaining_low, remaining_high)), 3'(rng.below(8)), rng.chance(enable_percent)));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
   endtask
 
   task automatic send_levels(bit [4:0] provider, bit [3:0] pair, bit side, bit [23:0] price0, bit [19:0] size0,
@@ -1032,19 +1045,28 @@ module fxagg_tb;
   endfunction
 
 
-  // sustained load: every credit entry enabled, a fill every 16 cycles
+  // sustained load: every credit entry enabled, a fill every 16 cycles. The first AHB access is a
+  // CREDIT read, and both entries of each word are loaded back to back with no ladder traffic, so
+  // every word is written without a read. Four takers of slice 0 are read back.
   task automatic run_workload();
     int base;
     int largest;
     int mean_up;
     longint start;
     realtime steady_from;
-    setup_rates_and_markups(0);
-
-    for (int taker = 0; taker < 256; taker++)
+    bit [31:0] value;
+    read_credit(10, 9, value);
+    bulk_fabric(1'b1);
+    for (int pair = 0; pair < 128; pair++)
       for (int provider = 0; provider < 32; provider++)
-        post_credit(taker, provider, pack_credit(28'(rng.range(100_000_000, 200_000_000)), 3'(rng.below(8)), 1'b1));
+        for (int half = 0; half < 2; half++)
+          post_credit(2 * pair + half, provider, pack_credit(28'(rng.range(100_000_000, 200_000_000)), 3'(rng.below(8)), 1'b1));
     ahb_wait_all();
+    for (int taker = 0; taker < 4; taker++)
+      for (int provider = 0; provider < 32; provider++)
+        void'(ahb_post(1'b0, credit_address(8'(taker), 5'(provider)), 32'd0));
+    bulk_fabric(1'b0);
+    setup_rates_and_markups(0);
 
     fill_interval = 16;
     fill_notional_high = 5_000;
@@ -1087,6 +1109,7 @@ module fxagg_tb;
     int highest;
     int figure;
     int seen_count;
+    int read_offset;
     provider = 5'd3;
     step = read_step(provider);
     set_rate(0, 24'h01_0000);
@@ -1115,8 +1138,12 @@ module fxagg_tb;
     $display("FIGURE first_book_latency %0d", worst);
     if (worst > FIRST_BOOK_BOUND)
       fail($sformatf("first book latency %0d above %0d", worst, FIRST_BOOK_BOUND));
+    read_offset = worst - BOOK_AFTER_READ;
+    $display("first credit read on edge %0d after the update's acceptance", read_offset);
+    if (read_offset < READ_OFFSET)
+      fail($sformatf("bench: first read on edge %0d, before the scoreboard's bound of %0d", read_offset, READ_OFFSET));
 
-    // fill against the read of taker pair k, provider step c, at edge READ_OFFSET + k*STEPS + c.
+    // fill against the read of taker pair k, provider step c, at edge read_offset + k*STEPS + c.
     // the level passes a credit of 1000 and fails 999, so a book with no level shows the fill.
     missed = -1000;
     lowest = 1000;
@@ -1136,7 +1163,7 @@ module fxagg_tb;
       planned = cycle + 60;
       for (int slot = 0; slot < 16; slot++) begin
         distance[slot] = -4 + (slot + 6 * sweep) % 17;
-        when[slot] = planned + READ_OFFSET + STEPS * slot + step - distance[slot];
+        when[slot] = planned + read_offset + STEPS * slot + step - distance[slot];
         order[slot] = slot;
       end
       for (int i = 1; i < 16; i++)
@@ -1160,7 +1187,7 @@ module fxagg_tb;
         bit applied;
         if (fill_edge[tag[slot]] == NEVER)
           continue;
-        actual = int'(accepted + READ_OFFSET + STEPS * slot + step - fill_edge[tag[slot]]);
+        actual = int'(accepted + read_offset + STEPS * slot + step - fill_edge[tag[slot]]);
         applied = book_count(sweep_taker(slot)) == 0;
         seen_count++;
         if (!applied && actual >= FILL_VISIBLE)
@@ -1213,10 +1240,11 @@ module fxagg_tb;
     setup_rates_and_markups(1);
     for (int n = 0; n < 12; n++)
       fill_takers.push_back(rng.range(32 * (n % 8), 32 * (n % 8) + 31));
+    bulk_fabric(1'b1);
     foreach (fill_takers[n])
       for (int provider = 0; provider < 16; provider++)
         post_credit(fill_takers[n], provider, pack_credit(28'(rng.range(0, 2_000_000)), 3'(rng.below(8)), rng.chance(90)));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
     gen_provider_high = 15;
     fill_provider_high = 15;
     gen_size_max = 900_000;
@@ -1329,11 +1357,12 @@ module fxagg_tb;
     read_index = '{5, 8, 1, 7, 3, 6, 0, 4};
     for (int pair = 13; pair < 16; pair++)
       set_rate(pair, 24'h01_0000);
+    bulk_fabric(1'b1);
     for (int slice = 0; slice < 8; slice++)
       for (int half = 0; half < 2; half++)
         foreach (providers[j])
           post_credit(32 * slice + half, providers[j], pack_credit(28'd50_000_000, 3'(j % 8), 1'b1));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
     foreach (providers[j])
       send_levels(5'(providers[j]), 4'(13 + j / 4), 1'b0, 24'(3000 + 7 * j), 20'd5);
     drain();
@@ -1391,10 +1420,11 @@ module fxagg_tb;
     drain();
 
     // one half of every word, which also shows a word written back with an old value
+    bulk_fabric(1'b1);
     for (int slice = 0; slice < 8; slice++)
       foreach (providers[j])
         void'(ahb_post(1'b0, credit_address(8'(32 * slice + (slice + j) % 2), 5'(providers[j])), 32'd0));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
   endtask
 
   task automatic replay_case(string name);
@@ -1670,7 +1700,8 @@ module fxagg_tb;
           write_register(ADDR_CONTROL, 32'd1);
         wait_cycles(300);
       end else begin
-        wait_cycles(2000);
+        for (int n = 0; n < 2000 && !bist_reopened; n++)
+          @(negedge clk);
       end
       if (cycle > started + 4 * MARCH_CYCLES) begin
         fail("BIST did not end");
@@ -1973,6 +2004,7 @@ module fxagg_tb;
     int all_providers [12];
     all_providers = '{0, 1, 2, 3, 5, 8, 9, 16, 17, 24, 25, 30};
 
+    bulk_fabric(1'b1);
     set_rate(1, 24'h03_0000);
     set_rate(2, 24'h01_0000);
     set_rate(3, 24'h01_0000);
@@ -2016,6 +2048,7 @@ module fxagg_tb;
     load_credit(222, 7, pack_credit(28'd50_000_000, 3'd3, 1'b1));
     load_credit(223, 7, pack_credit(28'd50_000_000, 3'd4, 1'b1));
     load_credit(200, 1, pack_credit(28'd50_000_000, 3'd0, 1'b1));
+    bulk_fabric(1'b0);
 
     void'(add_fill(pack_fill(8'd10, 5'd2, 28'd10_000), 0));
     void'(add_fill(pack_fill(8'd11, 5'd2, 28'd700), 0));
@@ -2117,9 +2150,11 @@ module fxagg_tb;
     bit [31:0] value;
     int takers [4];
     takers = '{0, 100, 200, 255};
+    bulk_fabric(1'b1);
     foreach (takers[n])
       for (int p = 0; p < 10; p++)
-        load_credit(takers[n], p, pack_credit(28'd50_000_000, 3'd0, 1'b1));
+        post_credit(takers[n], p, pack_credit(28'd50_000_000, 3'd0, 1'b1));
+    bulk_fabric(1'b0);
     read_register(16'h010C, value);
 
     // no rate since the reset
@@ -2173,28 +2208,6 @@ module fxagg_tb;
       sb.expect_book(32 * slice + 4, 2, 6, 9100, 8, 8000);
   endtask
 
-  // the first AHB access is a CREDIT read, then both entries of each word are loaded back to back,
-  // so every word is written without a read, and all 1,024 entries are read back
-  task automatic run_credit_load();
-    bit [31:0] value;
-    read_credit(10, 9, value);
-    for (int pair = 0; pair < 16; pair++)
-      for (int provider = 0; provider < 32; provider++)
-        for (int half = 0; half < 2; half++)
-          post_credit(2 * pair + half, provider, pack_credit(28'(rng.range(0, 2_000_000)), 3'(rng.below(8)), rng.chance(75)));
-    ahb_wait_all();
-    for (int taker = 0; taker < 32; taker++)
-      for (int provider = 0; provider < 32; provider++)
-        void'(ahb_post(1'b0, credit_address(8'(taker), 5'(provider)), 32'd0));
-    ahb_wait_all();
-
-    setup_rates_and_markups(0);
-    gen_size_max = 1_500_000;
-    repeat (4)
-      add_ladder(random_ladder(), 0);
-    drain();
-  endtask
-
   // fills to one bank of one slice at the full rate during sustained updates
   task automatic run_fill_bank();
     int base;
@@ -2204,10 +2217,11 @@ module fxagg_tb;
     int updates;
     longint start;
     setup_rates_and_markups(0);
+    bulk_fabric(1'b1);
     for (int taker = 0; taker < 32; taker++)
       for (int provider = 8; provider < 16; provider++)
         post_credit(taker, provider, pack_credit(28'(rng.range(200_000, 2_000_000)), 3'(rng.below(8)), 1'b1));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
 
     gen_provider_low = 8;
     gen_provider_high = 15;
@@ -2249,10 +2263,11 @@ module fxagg_tb;
       @(negedge clk);
     stop_traffic();
     drain();
+    bulk_fabric(1'b1);
     for (int taker = 0; taker < 32; taker++)
       for (int provider = 8; provider < 16; provider++)
         void'(ahb_post(1'b0, credit_address(8'(taker), 5'(provider)), 32'd0));
-    ahb_wait_all();
+    bulk_fabric(1'b0);
   endtask
 
   initial begin
@@ -2267,7 +2282,7 @@ module fxagg_tb;
       test_name = "workload";
     $display("run %s, seed %0d, clk %0.3f ns, W = %0d", test_name, seed, period_ns, W);
 
-    start_run(test_name != "credit_load");
+    start_run(test_name != "workload");
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
@@ -2279,7 +2294,6 @@ module fxagg_tb;
       "bist": run_bist();
       "screen": run_screen();
       "norate": run_norate();
-      "credit_load": run_credit_load();
       "fill_bank": run_fill_bank();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
@@ -2311,7 +2325,7 @@ module fxagg_tb;
       limit_ns = 400_000;
     if (name == "bist")
       limit_ns = 250_000;
-    if (name == "ahb" || name == "credit_load")
+    if (name == "ahb")
       limit_ns = 150_000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);

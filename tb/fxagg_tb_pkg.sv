@@ -3,9 +3,14 @@ package fxagg_tb_pkg;
   localparam int W = fxagg_pkg::PROVIDERS_PER_CYCLE;
   localparam int STEPS = 32 / W;
 
-  // edge of the first credit read after the update's acceptance:
-  // port register 1, normalizer 4, broadcast trunk and slice input register 2, read issue 1
+  // earliest edge of the first credit read after the update's acceptance (port register 1,
+  // normalizer 4, broadcast trunk and slice input register 2, read issue 1). The scoreboard takes
+  // it as a lower bound, which stays safe if the top's pipeline grows. The latency run finds the
+  // actual edge from the measured first-book latency less BOOK_AFTER_READ, which the slice and
+  // the egress fix (seven more reads, macro and forwarding 3, screen to merge 5, book FIFO 1,
+  // row chain and egress register 2).
   localparam int READ_OFFSET = 8;
+  localparam int BOOK_AFTER_READ = 18;
   localparam int FILL_VISIBLE = 6;
 
   localparam int SLOTS = 32;
