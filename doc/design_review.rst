@@ -30,13 +30,13 @@ The plan was reviewed before design work, and every finding below was shown with
      - serious
      - Credit buffer entries retired only on a rebuild read. Loading 32 entries before the feed started filled all 16 entries, and the 17th AHB write held ``hreadyout`` low for ever. A lone AHB credit read never completed, and 16 fills in a quiet market stopped ``fil_ready``. At one fill every 16 cycles into one slice, entries lived about 264 cycles, so 16 entries left no margin.
      - Pending words read themselves and captured words are written in any free bank cycle. A word with both halves loaded is written without a read. The buffer has 24 entries, 4 of them kept for AHB. The Murphi models include runs with no rebuild and check that every entry retires.
-     - bench runs test=workload and test=fill_bank, Murphi models (Credit buffer, section Model checking)
+     - bench runs test=workload, test=fill_bank and test=random (loads into the entries kept for AHB), Murphi models (Credit buffer, section Model checking)
      - passes on the RTL at both levels
    * - DR4
      - serious
      - With a book FIFO of 4, the four slices of a row offered 8 books every 8 cycles to a port that drains one a cycle. With room checked at issue the interval rose to between 136 and 168 cycles. With room checked late, ``bk0_ready`` low for 6 cycles lost a book.
      - 8 entries, reserved at a taker pair's first read with the books in flight counted.
-     - bench runs test=workload (``update_interval`` at most 136) and test=stalls
+     - bench runs test=workload (``update_interval`` at most 136), test=stalls and test=latency (reads on schedule through a hold of both book ports)
      - passes on the RTL at both levels
    * - DR5
      - serious

@@ -218,6 +218,7 @@ module fxagg_tb;
   bit [223:0] held_data [2];
   bit latency_armed = 1'b0;
   longint first_book_edge = NEVER;
+  longint sequence_seen [64];
   int lad_low_run = 0;
   int lad_low_longest = 0;
   int fil_low_run = 0;
@@ -274,6 +275,8 @@ module fxagg_tb;
     end
     for (int s = 0; s < 8; s++)
       bist_fail_expected[s] = '0;
+    for (int n = 0; n < 64; n++)
+      sequence_seen[n] = NEVER;
   end
 
   // port activity, all on the falling edge of clk
@@ -379,6 +382,8 @@ module fxagg_tb;
       first_book_edge = cycle;
       latency_armed = 1'b0;
     end
+    if (valid && sequence_seen[data[21:16]] == NEVER)
+      sequence_seen[data[21:16]] = cycle;
     if (!(valid && ready) || cycle + 1 <= ignore_books_until)
       return;
     serial = sb.book_taken(port, data, cycle + 1);
@@ -1207,6 +1212,52 @@ module fxagg_tb;
     $display("FIGURE fill_visible_latency %0d", figure);
     if (figure > FILL_VISIBLE)
       fail($sformatf("fill visible latency %0d above %0d", figure, FILL_VISIBLE));
+
+    stall_keeps_schedule(provider, read_offset);
+  endtask
+
+  // A taker pair's first read reserves its two book FIFO entries only while two are free, and the
+  // FIFO holds four taker pairs, so a short hold of both book ports in a rebuild leaves every read
+  // on schedule. The FIFOs ride out a hold of up to 12 cycles here, and one entry less of room
+  // would delay the reads after 9, so the ports are held for 11. Fills to the last eight taker
+  // pairs of slices 0, 3 and 7, accepted from the edge of each read on, must miss the read.
+  task automatic stall_keeps_schedule(bit [4:0] provider, int read_offset);
+    int slices [3];
+    longint planned;
+    longint accepted;
+    slices = '{0, 3, 7};
+    drain();
+    foreach (slices[n])
+      for (int pair = 8; pair < 16; pair++)
+        post_credit(32 * slices[n] + 2 * pair, provider, pack_credit(28'd1000, 3'd0, 1'b1));
+    ahb_wait_all();
+    wait_cycles(40);
+
+    planned = cycle + 60;
+    for (int pair = 8; pair < 16; pair++)
+      foreach (slices[n])
+        void'(add_fill(pack_fill(8'(32 * slices[n] + 2 * pair), provider, 28'd1),
+                       planned + read_offset + STEPS * pair + read_step(provider) + n));
+    next_sequence++;
+    add_ladder(pack_ladder(provider, 4'd0, 1'b0, next_sequence, '{24'd5000, 24'd0, 24'd0, 24'd0},
+                           '{20'd1000, 20'd0, 20'd0, 20'd0}), planned);
+    wait_ladders_sent(2000);
+    accepted = ladder_edges[$];
+    if (accepted != planned)
+      fail($sformatf("bench: the update was accepted on edge %0d, planned for %0d", accepted, planned));
+    while (cycle < accepted + read_offset + BOOK_AFTER_READ + 2 * STEPS)
+      @(negedge clk);
+    stall_mode[0] = 1;
+    stall_mode[1] = 1;
+    wait_cycles(11);
+    stall_mode[0] = 0;
+    stall_mode[1] = 0;
+    drain();
+    foreach (slices[n])
+      for (int pair = 8; pair < 16; pair++)
+        if (book_count(32 * slices[n] + 2 * pair) != 1)
+          fail($sformatf("slice %0d read taker pair %0d after its edge, once both book ports were held for 11 cycles",
+                         slices[n], pair));
   endtask
 
   // traffic with credit changes in flight
@@ -1280,6 +1331,7 @@ module fxagg_tb;
 
     restricted_credit_traffic();
     entry_index_rounds();
+    capture_meets_fill();
   endtask
 
   // forwarding against loads and fills (rules 1, 2, 4, 5 and 6 of the credit buffer): fills and
@@ -1425,6 +1477,75 @@ module fxagg_tb;
       foreach (providers[j])
         void'(ahb_post(1'b0, credit_address(8'(32 * slice + (slice + j) % 2), 5'(providers[j])), 32'd0));
     bulk_fabric(1'b0);
+  endtask
+
+  // Rule 5 of the credit buffer on the last entries of slice 0. During one rebuild, 20 fills open
+  // entries 0 to 19 for bank-1 words that the rebuild has passed, and three loads of taker 9 take
+  // entries 20 to 22, so the last load's word is pending with half 1 known. A fill into that half
+  // is then merged at several distances before the next rebuild's read of the word, one of which
+  // meets the capture. A load just before makes entry 0 the last one that bank 1 served, so the
+  // free cycles between the rebuilds go to the low entries.
+  task automatic capture_meets_fill();
+    bit [31:0] value;
+    int read_offset;
+    int tags [$];
+    int providers [3];
+    longint accepted;
+    longint first_read;
+    longint read_edge;
+    bit [5:0] second;
+    providers = '{8, 9, 13};
+
+    drain();
+    wait_cycles(32);
+    first_book_edge = NEVER;
+    latency_armed = 1'b1;
+    send_levels(5'd3, 4'd13, 1'b0, 24'd5000, 20'd10);
+    wait_ladders_sent(1000);
+    accepted = ladder_edges[$];
+    while (first_book_edge == NEVER && cycle < accepted + 1000)
+      @(negedge clk);
+    latency_armed = 1'b0;
+    read_offset = int'(first_book_edge - accepted) - BOOK_AFTER_READ;
+
+    for (int distance = 1; distance <= 5; distance++) begin
+      drain();
+      value = sb.credit_now(8'd0, 5'd8);
+      value[27:0] = 28'(rng.range(1_000_000, 2_000_000));
+      load_credit(0, 8, value);
+      wait_cycles(20);
+
+      send_levels(5'd3, 4'd13, 1'b0, 24'(5000 + distance), 20'd10);
+      wait_ladders_sent(1000);
+      first_read = ladder_edges[$] + read_offset;
+      send_levels(5'd4, 4'd13, 1'b0, 24'(5000 + distance), 20'd10);
+      second = next_sequence;
+      sequence_seen[second] = NEVER;
+      tags.delete();
+      for (int j = 0; j < 20; j++)
+        tags.push_back(add_fill(pack_fill(8'(2 * (j / 8)), 5'(8 + j % 8), 28'(rng.range(1, 50))),
+                                first_read + STEPS * (j / 8) + j % 8 + 1));
+      while (!fill_edge.exists(tags[19]) || fill_edge[tags[19]] == NEVER)
+        @(negedge clk);
+      foreach (providers[n]) begin
+        value = sb.credit_now(8'd9, 5'(providers[n]));
+        value[27:0] = 28'(rng.range(1_000_000, 2_000_000));
+        void'(ahb_post(1'b1, credit_address(8'd9, 5'(providers[n])), value));
+      end
+      while (sequence_seen[second] == NEVER && cycle < first_read + 1000)
+        @(negedge clk);
+      ahb_wait_all();
+      if (ahb_result_last[(ahb_posted - 1) % 256] > first_read + 16 * STEPS)
+        $display("note: the third load of round %0d ended at edge %0d, after the rebuild", distance,
+                 ahb_result_last[(ahb_posted - 1) % 256]);
+      read_edge = sequence_seen[second] - BOOK_AFTER_READ + 4 * STEPS + read_step(5'd13);
+      if (cycle + 1 >= read_edge - distance)
+        fail($sformatf("bench: the second update's books came too late for the fill %0d cycles before the read", distance));
+      void'(add_fill(pack_fill(8'd9, 5'd13, 28'(rng.range(1, 5000))), read_edge - distance));
+      wait_fills_sent(1000);
+      drain();
+      read_credit(9, 13, value);
+    end
   endtask
 
   task automatic replay_case(string name);
