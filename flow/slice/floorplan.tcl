@@ -43,16 +43,23 @@ set credit_master [$credit(0) getMaster]
 set credit_width [expr {[$credit_master getWidth] / double($dbu)}]
 set credit_height [expr {[$credit_master getHeight] / double($dbu)}]
 
+# The macro LEFs block M4 up to their outlines, and their pins lie on M4 at the outline, so
+# macros that abut break the M4 spacing to each other and leave the router no legal way to
+# the pins beside the seam. The two middle columns, and the two macros of each column, stand
+# 0.48 um (ten M4 tracks) apart.
+set macro_gap 0.48
+
 # four columns, two spines of equal width between columns 0 and 1 and between 2 and 3
 set column_x(0) [on_track $core_left up]
 set column_x(3) [on_track [expr {$core_right - $ladder_width}] down]
-set spine_width [expr {($column_x(3) - $column_x(0) - 3 * $ladder_width) / 2}]
+set spine_width [expr {($column_x(3) - $column_x(0) - 3 * $ladder_width - $macro_gap) / 2}]
 set column_x(1) [on_track [expr {$column_x(0) + $ladder_width + $spine_width}] up]
-set column_x(2) [on_track [expr {$column_x(1) + $ladder_width}] up]
+set column_x(2) [on_track [expr {$column_x(1) + $ladder_width + $macro_gap}] up]
 
 # the columns stand in the middle of the core height, leaving equal strips of rows at the
 # inner and outer edges for the registers behind the pins
-set column_bottom [on_track [expr {($core_bottom + $core_top) / 2 - $ladder_height}] down]
+set column_height [expr {2 * $ladder_height + $macro_gap}]
+set column_bottom [on_track [expr {($core_bottom + $core_top - $column_height) / 2}] down]
 puts "floorplan: spines [format %.2f $spine_width] um wide, columns from y $column_bottom"
 
 # macro pins are on the west edge at R0: columns 0 and 2 are mirrored to face east,
@@ -60,7 +67,7 @@ puts "floorplan: spines [format %.2f $spine_width] um wide, columns from y $colu
 foreach bank {0 1 2 3} {
   set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   foreach half {0 1} {
-    set y [expr {$column_bottom + $half * $ladder_height}]
+    set y [expr {$column_bottom + $half * ($ladder_height + $macro_gap)}]
     place_macro -macro_name [$ladder($bank,$half) getName] -location [list $column_x($bank) $y] \
       -orientation $orient -exact
   }
@@ -69,7 +76,7 @@ foreach bank {0 1 2 3} {
 # credit macros at the outer end of each spine, pins facing each other across the credit buffer
 # and a pin channel left beside the ladder column they stand next to
 set pin_channel 4.0
-set credit_bottom [on_track [expr {$column_bottom + 2 * $ladder_height - $credit_height}] down]
+set credit_bottom [on_track [expr {$column_bottom + $column_height - $credit_height}] down]
 foreach spine {0 1} {
   set west [expr {2 * $spine}]
   set east [expr {2 * $spine + 1}]

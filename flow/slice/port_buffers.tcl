@@ -1,0 +1,62 @@
+# Setup repair before the tree swapped some port buffers for inverter pairs, which left 62
+# outputs and 39 inputs without a buffer of their own. Each switching port gets a buffer
+# beside its pin again, kept by dont_touch so that later repairs leave it in place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set added {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+  } else {
+    continue
+  }
+
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[llength $added]"]
+  set port_net [odb::dbNet_create $block "port_net_[llength $added]"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] < $middle_y ? [$box yMax] + 2 * $dbu : [$box yMin] - 2 * $dbu}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added [$buffer getName]
+}
+global_connect
+if {[llength $added]} {
+  set_dont_touch [get_cells $added]
+}
+puts "port buffers: [llength $added] added"
