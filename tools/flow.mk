@@ -3,7 +3,8 @@ FLOW_THREADS ?= 8
 SIGNOFF_SDC_DIR ?= /opt/signoff
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: slice-synth slice-floorplan slice-place slice-early slice-check slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-early slice-check slice-abstract \
+  slice-cts slice-grt slice-route slice-eco slice-final slice-gds slice-views slice-signoff slice-picture
 
 # every stage keeps the hash of what it read and runs again only when that changes
 define stage
@@ -59,16 +60,17 @@ slice-synth:
 # layout stages on the stock flow, with the router's own executable
 LAYOUT_EXE ?= $(shell command -v laypnr)
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+slice_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+SLICE_ORFS = $(call slice_orfs,flow/slice/config.mk) \
   PRE_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/pre_floorplan.tcl \
   POST_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/post_floorplan.tcl \
   PRE_IO_PLACEMENT_TCL=$(CURDIR)/tools/hooks/pre_io_placement.tcl \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/hooks/post_global_place_skip_io.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
-SLICE_HOOKS = $(wildcard tools/hooks/*.tcl)
+SLICE_HOOKS = $(filter-out tools/hooks/slice_%,$(wildcard tools/hooks/*.tcl))
 
 slice-floorplan: slice-synth
 	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
@@ -84,8 +86,9 @@ slice-early: slice-place
 slice-check: slice-place
 	python3 flow/check_floorplan.py slice $(SLICE_RESULTS)/3_place.def --config flow/slice/config.mk
 
-# abstract of the placed slice for the top: LEF, and a timing view per corner, each corner in a
-# session of its own so that the fast view keeps the fast clock-to-output
+# abstract of the slice for the top: LEF, and a timing view per corner, each corner in a
+# session of its own so that the fast view keeps the fast clock-to-output; slice-abstract
+# writes them from the placed slice, slice-views from the routed one
 SLICE_VIEWS = $(abspath $(BUILD))/fxagg_slice
 corner_libs = $(foreach vt,$(SYNTH_VT), \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -93,14 +96,84 @@ corner_libs = $(foreach vt,$(SYNTH_VT), \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(SYNTH_MACRO_LIBS)
-SLICE_ABSTRACT = PLACED_DB=$(SLICE_RESULTS)/3_place.odb PLATFORM_DIR=$(ASAP7) \
-  laypnr -exit -no_init -threads $(FLOW_THREADS) flow/slice/abstract.tcl
+# one corner's view: $(1) corner, $(2) library corner, $(3) folder, $(4) database, $(5) SPEF of a
+# routed database, $(6) log name, $(7) more settings
+slice_view = CORNER_NAME=$(1) CORNER_LIBS="$(call corner_libs,$(2))" LIB_OUT=$(3)/fxagg_slice_$(1).lib \
+  VIEW_DB=$(4) VIEW_SPEF=$(5) SLICE_CLOCK_REPORT=$(3)/clock_$(1).rpt PLATFORM_DIR=$(ASAP7) $(7) \
+  laypnr -exit -no_init -threads $(FLOW_THREADS) flow/slice/abstract.tcl > $(SLICE_LOGS)/$(6)_$(1).log 2>&1
 
 slice-abstract: slice-place
 	$(call stage,slice-abstract,$(SLICE_STAMPS)/abstract,$(SLICE_STAMPS)/place flow/slice/abstract.tcl $(SLICE_SDC),$(LAYOUT_VERSION),$(SLICE_VIEWS)/fxagg_slice_fast.lib, \
-	  CORNER_NAME=slow CORNER_LIBS="$(call corner_libs,SS)" LIB_OUT=$(SLICE_VIEWS)/fxagg_slice_slow.lib LEF_OUT=$(SLICE_VIEWS)/fxagg_slice.lef \
-	    $(SLICE_ABSTRACT) > $(SLICE_LOGS)/abstract_slow.log 2>&1 && \
-	  CORNER_NAME=typical CORNER_LIBS="$(call corner_libs,TT)" LIB_OUT=$(SLICE_VIEWS)/fxagg_slice_typical.lib \
-	    $(SLICE_ABSTRACT) > $(SLICE_LOGS)/abstract_typical.log 2>&1 && \
-	  CORNER_NAME=fast CORNER_LIBS="$(call corner_libs,FF)" LIB_OUT=$(SLICE_VIEWS)/fxagg_slice_fast.lib \
-	    $(SLICE_ABSTRACT) > $(SLICE_LOGS)/abstract_fast.log 2>&1)
+	  $(call slice_view,slow,SS,$(SLICE_VIEWS),$(SLICE_RESULTS)/3_place.odb,,abstract,LEF_OUT=$(SLICE_VIEWS)/fxagg_slice.lef) && \
+	  $(call slice_view,typical,TT,$(SLICE_VIEWS),$(SLICE_RESULTS)/3_place.odb,,abstract) && \
+	  $(call slice_view,fast,FF,$(SLICE_VIEWS),$(SLICE_RESULTS)/3_place.odb,,abstract))
+
+# clock tree, routing and the finished layout read route.mk, which adds the fast corner.
+# The tree is built with LVT buffers and its skew bounded, since the builder otherwise
+# spends skew on timing and the ports' registers must stay near the mean arrival. The slew
+# aim of 60 ps holds at the slow corner, so the typical one stays below it. With buffers up
+# to BUFx12f the mean insertion at SS was 305 ps, over the 280 ps that the top allows for;
+# BUFx16f and BUFx24 in the upper levels bring it to 264 ps.
+SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 60
+SLICE_ORFS_ROUTE = $(call slice_orfs,flow/slice/route.mk) \
+  PRE_CTS_TCL=$(CURDIR)/tools/hooks/slice_pre_cts.tcl \
+  POST_CTS_TCL=$(CURDIR)/tools/hooks/slice_post_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/slice_pre_global_route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/slice_post_global_route.tcl \
+  CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_CLOCK_REPORT=$(SLICE_REPORTS)/4_clock.rpt
+
+slice-cts: slice-place
+	$(call stage,slice-cts,$(SLICE_STAMPS)/cts,$(SLICE_STAMPS)/place flow/slice/route.mk tools/hooks/slice_pre_cts.tcl tools/hooks/slice_post_cts.tcl flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl flow/slice/port_buffers.tcl flow/slice/report_clock.tcl $(SLICE_SDC),$(LAYOUT_VERSION) $(SLICE_CTS_ARGS),$(SLICE_RESULTS)/4_cts.odb, \
+	  $(SLICE_ORFS_ROUTE) do-cts)
+
+slice-grt: slice-cts
+	$(call stage,slice-grt,$(SLICE_STAMPS)/grt,$(SLICE_STAMPS)/cts flow/slice/route.mk tools/hooks/slice_pre_global_route.tcl tools/hooks/slice_post_global_route.tcl flow/slice/fastroute.tcl flow/slice/grt_finish.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/5_1_grt.odb, \
+	  $(SLICE_ORFS_ROUTE) do-5_1_grt)
+
+slice-route: slice-grt
+	$(call stage,slice-route,$(SLICE_STAMPS)/route,$(SLICE_STAMPS)/grt flow/slice/route.mk,$(LAYOUT_VERSION),$(SLICE_RESULTS)/5_route.odb, \
+	  $(SLICE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The last violations are repaired on the routed database before the fill step (slice_eco.tcl,
+# which writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist
+# and SPEF, and the GDS merge streams them with the cells' layouts.
+slice-eco: slice-route
+	$(call stage,slice-eco,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/route flow/slice/route.mk tools/hooks/slice_eco.tcl flow/slice/report_routed.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/6_1_fill.odb, \
+	  $(SLICE_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/slice_eco.tcl SLICE_ROUTED_REPORT_TCL=flow/slice/report_routed.tcl do-6_1_fill do-6_1_fill.sdc)
+
+slice-final: slice-eco
+	$(call stage,slice-final,$(SLICE_STAMPS)/final,$(SLICE_STAMPS)/eco flow/slice/route.mk,$(LAYOUT_VERSION),$(SLICE_WORK)/final.gds, \
+	  $(SLICE_ORFS_ROUTE) do-6_final.sdc do-6_report do-gds && \
+	  cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def && \
+	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_WORK)/final.v && \
+	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v && \
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds)
+
+slice-gds: slice-final
+
+# views of the routed slice for the top, from the final database and its extracted SPEF
+SLICE_ROUTED_VIEWS = $(SLICE_WORK)/views
+
+slice-views: slice-final
+	$(call stage,slice-views,$(SLICE_STAMPS)/views,$(SLICE_STAMPS)/final flow/slice/abstract.tcl flow/slice/report_clock.tcl $(SLICE_SDC),$(LAYOUT_VERSION),$(SLICE_ROUTED_VIEWS)/fxagg_slice_fast.lib, \
+	  mkdir -p $(SLICE_ROUTED_VIEWS) && \
+	  $(call slice_view,slow,SS,$(SLICE_ROUTED_VIEWS),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,views,LEF_OUT=$(SLICE_ROUTED_VIEWS)/fxagg_slice.lef) && \
+	  $(call slice_view,typical,TT,$(SLICE_ROUTED_VIEWS),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,views) && \
+	  $(call slice_view,fast,FF,$(SLICE_ROUTED_VIEWS),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,views) && \
+	  cat $(SLICE_ROUTED_VIEWS)/clock_*.rpt)
+
+# full sign-off of the final layout, every mode at both corners
+SLICE_SIGNOFF_JOBS = 4
+SLICE_SIGNOFF_INPUTS = signoff/fxagg_slice.toml signoff/fxagg_slice.limits.toml signoff/pending designs/fxagg_slice.json \
+  flow/constraints/fxagg_slice_*.sdc $(SLICE_WORK)/final.def $(SLICE_WORK)/final.gds $(SLICE_WORK)/synth.v
+
+slice-signoff: slice-final
+	$(call stage,slice-signoff,$(SLICE_STAMPS)/signoff,$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_JOBS),$(abspath $(BUILD))/signoff/fxagg_slice/report.json, \
+	  signoff run signoff/fxagg_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/fxagg_slice)
+
+# picture of the routed slice
+slice-picture: slice-final
+	PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SYNTH_LEFS)" PICTURE_DEF=$(SLICE_WORK)/final.def \
+	  PICTURE_OUT=doc/images/slice_route.png PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl

@@ -1,0 +1,1 @@
+source $::env(CTS_PREPARE_TCL)

@@ -1,0 +1,1 @@
+source $::env(SLICE_ROUTE_LAYERS_TCL)
