@@ -248,11 +248,15 @@ module fxagg_config
     end
   end
 
-  // slice configuration bus, two stages to every slice
+  // slice configuration bus, three stages to every slice
   logic [SLICES-1:0]             near_valid;
   logic [1:0]                    near_op;
   logic [9:0]                    near_addr;
   logic [31:0]                   near_wdata;
+  logic [SLICES-1:0]             middle_valid;
+  logic [ROWS-1:0][1:0]          middle_op;
+  logic [ROWS-1:0][9:0]          middle_addr;
+  logic [ROWS-1:0][31:0]         middle_wdata;
   logic [SLICES-1:0]             far_valid;
   logic [SLICES-1:0][1:0]        far_op;
   logic [SLICES-1:0][9:0]        far_addr;
@@ -261,10 +265,12 @@ module fxagg_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       near_valid <= '0;
+      middle_valid <= '0;
       far_valid <= '0;
     end else begin
       near_valid <= issue_mask & {SLICES{issue}};
-      far_valid <= near_valid;
+      middle_valid <= near_valid;
+      far_valid <= middle_valid;
     end
   end
 
@@ -276,13 +282,24 @@ module fxagg_config
     end
   end
 
-  // the second stage is kept apart for each slice, so that it can sit beside the slice
+  // the middle stage has a copy for each row and the last one for each slice, so that it can
+  // sit beside the slice
+  for (genvar r = 0; r < ROWS; r++) begin : g_middle
+    always_ff @(posedge clk) begin
+      if (near_valid[ROW_SLICES*r +: ROW_SLICES] != '0) begin
+        middle_op[r] <= near_op;
+        middle_addr[r] <= near_addr;
+        middle_wdata[r] <= near_wdata;
+      end
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_far
     always_ff @(posedge clk) begin
-      if (near_valid[s]) begin
-        far_op[s] <= near_op;
-        far_addr[s] <= near_addr;
-        far_wdata[s] <= near_wdata;
+      if (middle_valid[s]) begin
+        far_op[s] <= middle_op[s / ROW_SLICES];
+        far_addr[s] <= middle_addr[s / ROW_SLICES];
+        far_wdata[s] <= middle_wdata[s / ROW_SLICES];
       end
     end
 
@@ -290,6 +307,22 @@ module fxagg_config
     assign cfg_op[s] = far_op[s];
     assign cfg_addr[s] = far_addr[s];
     assign cfg_wdata[s] = far_wdata[s];
+  end
+
+  // The last two stages sit away from the sequencer, so it reads whether they held anything one
+  // cycle late, from registers. A transfer then shows quiet for at most the one cycle after it
+  // leaves the first stage, and the four quiet cycles in a row still start after it has ended.
+  logic middle_seen;
+  logic far_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_seen <= 1'b0;
+      far_seen <= 1'b0;
+    end else begin
+      middle_seen <= middle_valid != '0;
+      far_seen <= far_valid != '0;
+    end
   end
 
   // memory test sequence
@@ -309,7 +342,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && far_valid == '0;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_seen && !far_seen;
 
   always_comb begin
     all_failed = 1'b1;

@@ -88,8 +88,10 @@ module fxagg_fill_router
     end
   end
 
-  // row buses, two stages each
+  // a dispatch register beside the port, then one bus per row in two stages
   logic [SLICE_FILL_W-1:0]                     dispatch_data;
+  logic [SLICES-1:0]                           sent;
+  logic [SLICE_FILL_W-1:0]                     sent_data;
   logic [ROWS-1:0][ROW_SLICES-1:0]             near_valid;
   logic [ROWS-1:0][SLICE_FILL_W-1:0]           near_data;
   logic [ROWS-1:0][ROW_SLICES-1:0]             far_valid;
@@ -99,18 +101,26 @@ module fxagg_fill_router
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sent <= '0;
       near_valid <= '0;
       far_valid <= '0;
     end else begin
-      near_valid <= take;
+      sent <= take;
+      near_valid <= sent;
       far_valid <= near_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch) begin
+      sent_data <= dispatch_data;
     end
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     always_ff @(posedge clk) begin
-      if (dispatch && target[2] == 1'(r)) begin
-        near_data[r] <= dispatch_data;
+      if (sent[ROW_SLICES*r +: ROW_SLICES] != '0) begin
+        near_data[r] <= sent_data;
       end
     end
 
@@ -128,7 +138,7 @@ module fxagg_fill_router
     end
   end
 
-  assign empty = port_empty && near_valid == '0 && far_valid == '0 && credits_full;
+  assign empty = port_empty && sent == '0 && near_valid == '0 && far_valid == '0 && credits_full;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS))

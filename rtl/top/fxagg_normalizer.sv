@@ -79,11 +79,11 @@ module fxagg_normalizer
 
   assign empty = !select_valid && !multiply_valid && !compress_valid && !sum_valid && !out_valid;
 
-  // stage 1, rate lookup with one rate copy for each level's multipliers
+  // stage 1, rate lookup
   logic                                      select_clk;
   logic [LADDER_W-1:0]                       select_data;
   logic                                      select_rate_ok;
-  logic [LEVELS-1:0][RATE_W-1:0]             select_rate;
+  logic [RATE_W-1:0]                         select_rate;
 
   fxagg_clock_gate u_select_gate (
     .clk         (clk),
@@ -95,7 +95,7 @@ module fxagg_normalizer
   always_ff @(posedge select_clk) begin
     select_data <= in_data;
     select_rate_ok <= rate_valid[in_data[8:5]];
-    select_rate <= {LEVELS{rate[in_data[8:5]]}};
+    select_rate <= rate[in_data[8:5]];
   end
 
   // stage 2, each part of five size bits times the rate, reduced to a sum and a carry word by
@@ -120,7 +120,7 @@ module fxagg_normalizer
         logic [PART_W-1:0]                   carry;
         bits = select_data[HEADER_W + RAW_LEVEL_W*i + PRICE_W + PART_SIZE_W*j +: PART_SIZE_W];
         for (int k = 0; k < PART_SIZE_W; k++) begin
-          row[k] = bits[k] ? PART_W'(select_rate[i]) << k : '0;
+          row[k] = bits[k] ? PART_W'(select_rate) << k : '0;
         end
         sum = row[0];
         carry = row[1];
