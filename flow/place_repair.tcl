@@ -1,6 +1,9 @@
 # setup repair on the placed design, so that the clock tree starts from met paths; the
 # barred cells are set again because the detailed placement step does not set them
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

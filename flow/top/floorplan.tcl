@@ -83,11 +83,3 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 foreach channel $channels {
   create_blockage -region $channel
 }
-
-# The middle channel is closed to cells at global placement and open to legalization and
-# repair. The broadcast's repeaters, the reset and the clock buffers still find rows there,
-# and the normalizer's logic stays in the west column, off the tracks that the broadcast
-# needs. A partial blockage would do the same but fails the placement check on the channel's
-# tap cells.
-set channel_low [expr {$south_margin + $slice_height}]
-create_blockage -region [list $west_column $channel_low [expr {$die_width - $east_column}] $north_row_y] -soft

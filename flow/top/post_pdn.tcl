@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] keepouts.tcl]
+source [file join [file dirname [info script]] boundary.tcl]
