@@ -25,6 +25,10 @@ TOP_RTL := rtl/fxagg_pkg.sv $(filter-out rtl/fxagg_pkg.sv rtl/models/% rtl/slice
 TOP_SYNTH_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_RVT_SS_nldm_*.lib*)) \
                   $(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*))) \
                   $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
+# Synthesis aims 50 ps inside the sign-off uncertainty, because the top's wires between the
+# slices are longer than its estimate of the layout allows for.
+TOP_SYNTH_MARGIN ?= 75
+
 TOP_SYNTH_ENV := \
   RESULTS_DIR=$(abspath $(TOP_BUILD))/synth \
   REPORTS_DIR=$(abspath $(TOP_BUILD))/synth \
@@ -40,7 +44,9 @@ TOP_SYNTH_ENV := \
   TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_R L" \
   MIN_BUF_CELL_AND_PORTS="BUFx2_ASAP7_75t_R A Y" \
   SIGNOFF_SDC_DIR=/opt/signoff \
-  SDC_FILE=$(TOP_SDC)
+  SDC_FILE=$(TOP_SDC) \
+  SYNTH_SETUP_UNCERTAINTY=$(TOP_SYNTH_MARGIN) \
+  SYNTH_MARGIN_CLOCK=clk
 
 $(TOP_BUILD)/synth.inputs: FORCE
 	$(call top_digest,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_SYNTH_LIBS) $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef,$(TOP_SYNTH_ENV))
@@ -56,10 +62,14 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  POST_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/post_floorplan.tcl \
+  POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/hooks/post_global_place_skip_io.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
 
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_CONFIG) \
   flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/keepouts.tcl \
+  flow/top/post_pdn.tcl flow/top/boundary.tcl flow/top/boundary_registers.tcl \
+  flow/top/scan_swap.tcl flow/top/clock_nets.tcl tools/hooks/post_floorplan.tcl flow/top/wire_rc.tcl \
   $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
 
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
@@ -74,7 +84,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) tools/hooks/post_detail_place.tcl flow/place_repair.tcl flow/report_place.tcl,$(TOP_CORES))
+	$(call top_digest,$(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) tools/hooks/post_detail_place.tcl tools/hooks/post_global_place_skip_io.tcl flow/top/scan_stitch.tcl flow/top/boundary_release.tcl flow/place_repair.tcl flow/report_place.tcl,$(TOP_CORES))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
 	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
