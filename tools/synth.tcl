@@ -27,7 +27,12 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$defines {*}$::env(SYNTH_RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize
+# stages and hints for the equivalence checker; they leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES_DIR)]} {
+  set stages [list -stages $::env(SYNTH_STAGES_DIR)]
+}
+synthesize {*}$stages
 
 report_results > $reports/synth_results.txt
 stat > $reports/synth_stat.txt
