@@ -9,6 +9,7 @@ all: test
 -include tools/flow.mk
 -include tools/flow_top.mk
 -include tools/gatesim.mk
+-include tools/eqcheck.mk
 
 # function, at both levels; the slice is tested where it stands in the top's bench
 bench: bench-slice bench-top
@@ -73,7 +74,7 @@ flow-ci: slice-check slice-slack slice-legal slice-layout slice-early slice-abst
 
 test: model-test bench
 
-ci: model-test bench mutants flow-ci
+ci: model-test bench mutants flow-ci eqcheck
 
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
