@@ -27,6 +27,11 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$defines {*}$::env(SYNTH_RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# a setup margin beyond the constraints' uncertainty, where the flow asks for one
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)]} {
+  set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [get_clocks $::env(SYNTH_MARGIN_CLOCK)]
+}
+
 # stages and hints for the equivalence checker; they leave the netlist as it is
 set stages {}
 if {[info exists ::env(SYNTH_STAGES_DIR)]} {
