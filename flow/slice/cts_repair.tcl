@@ -112,6 +112,15 @@ source $::env(SLICE_PORT_BUFFERS_TCL)
 global_connect
 detailed_placement
 
+# The constraints hold scan_en by case analysis, so repair passes its buffer tree by, but
+# sign-off holds its slews to the limits all the same (0.42 ns at the SE pins against 0.32
+# at SS). The tree is repaired with the case analysis lifted, keeping a fifth of each limit
+# for the routes to come. The SDC read below sets the case analysis again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
 # port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(SLICE_FUNC_SDC)
