@@ -111,11 +111,13 @@ slice-abstract: slice-place
 # clock tree, routing and the finished layout read route.mk, which adds the fast corner.
 # The tree is built with LVT buffers and its skew bounded, since the builder otherwise
 # spends skew on timing and the ports' registers must stay near the mean arrival. The slew
-# aim of 60 ps holds at the slow corner, so the typical one stays below it. With buffers up
-# to BUFx12f the mean insertion at SS was 305 ps, over the 280 ps that the top allows for;
-# BUFx16f and BUFx24 in the upper levels bring it to 264 ps.
+# aim holds at the slow corner. With buffers up to BUFx12f and an aim of 60 ps the tree's
+# mean insertion at SS was 305 ps by its own estimate, over the 280 ps that the top allows
+# for; BUFx16f and BUFx24 brought it to 264 ps, and 307 ps once routed. An aim of 70 ps
+# gives 246 ps by estimate. The routed clock pins then came to 47.6 ps at TT for an aim of
+# 60, so 70 leaves them near 56 ps, under the limit of 60.
 SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 60
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 70
 SLICE_ORFS_ROUTE = $(call slice_orfs,flow/slice/route.mk) \
   PRE_CTS_TCL=$(CURDIR)/tools/hooks/slice_pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/tools/hooks/slice_post_cts.tcl \
