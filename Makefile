@@ -23,10 +23,21 @@ bench-top:
 mutants: mutants-slice mutants-top
 
 mutants-slice:
-	signoff run signoff/fxagg_slice.toml --only lock,mutants --out $(BUILD)/signoff/fxagg_slice.mutants
+	signoff run signoff/fxagg_slice.toml -j 4 --only lock,mutants --out $(BUILD)/signoff/fxagg_slice.mutants
 
 mutants-top:
-	signoff run signoff/fxagg.toml --only lock,mutants --out $(BUILD)/signoff/fxagg.mutants
+	signoff run signoff/fxagg.toml -j 4 --only lock,mutants --out $(BUILD)/signoff/fxagg.mutants
+
+# line and branch coverage of all runs, at both levels
+.PHONY: coverage coverage-slice coverage-top
+
+coverage: coverage-slice coverage-top
+
+coverage-slice:
+	signoff run signoff/fxagg_slice.toml -j 4 --only lock,coverage --out $(BUILD)/signoff/fxagg_slice.coverage
+
+coverage-top:
+	signoff run signoff/fxagg.toml -j 4 --only lock,coverage --out $(BUILD)/signoff/fxagg.coverage
 
 # reference model and its cases
 model-test:
@@ -74,7 +85,7 @@ flow-ci: slice-check slice-slack slice-legal slice-layout slice-early slice-abst
 
 test: model-test bench
 
-ci: model-test bench mutants flow-ci eqcheck
+ci: model-test bench mutants coverage flow-ci eqcheck
 
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
