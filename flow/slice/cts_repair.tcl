@@ -121,6 +121,12 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
+# With no timing on it, later repairs sized that tree down for area until its routed slews
+# missed again (0.34 ns at SS), so it is kept as repaired.
+source $::env(SLICE_SCAN_ENABLE_TREE_TCL)
+set_dont_touch $tree
+puts "scan enable tree: [llength $tree] cells kept"
+
 # port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(SLICE_FUNC_SDC)

@@ -15,3 +15,14 @@ foreach corner $::env(CORNERS) {
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+# The case analysis on scan_en hides its tree from the limits above, so its slews and loads
+# are checked with the case analysis lifted. A miss stops the stage: the repair here times
+# the slice with scan_en held, and the tree is repaired at the clock tree stage.
+unset_case_analysis [get_ports scan_en]
+set scan_report [file join $::env(REPORTS_DIR) scan_enable_limits.rpt]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $scan_report
+set_case_analysis 0 [get_ports scan_en]
+if {[string trim [read [set channel [open $scan_report]]][close $channel]] ne ""} {
+  error "the scan enable tree misses its limits after routing, see $scan_report"
+}

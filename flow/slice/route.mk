@@ -14,6 +14,7 @@ export CTS_PREPARE_TCL = flow/slice/cts_prepare.tcl
 export CTS_REPAIR_TCL = flow/slice/cts_repair.tcl
 export SLICE_CLOCK_REPORT_TCL = flow/slice/report_clock.tcl
 export SLICE_PORT_BUFFERS_TCL = flow/slice/port_buffers.tcl
+export SLICE_SCAN_ENABLE_TREE_TCL = flow/slice/scan_enable_tree.tcl
 export SLICE_FUNC_SDC = flow/constraints/fxagg_slice_func.sdc
 
 # Hold is repaired to 15 ps at both corners. Flat timing at the top reads hold inside a block
