@@ -70,7 +70,8 @@ SLICE_ORFS = $(call slice_orfs,flow/slice/config.mk) \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/hooks/post_global_place_skip_io.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
-SLICE_HOOKS = $(filter-out tools/hooks/slice_%,$(wildcard tools/hooks/*.tcl))
+SLICE_HOOKS = tools/hooks/pre_floorplan.tcl tools/hooks/post_floorplan.tcl tools/hooks/pre_io_placement.tcl \
+  tools/hooks/post_global_place_skip_io.tcl tools/hooks/post_detail_place.tcl
 
 slice-floorplan: slice-synth
 	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
@@ -126,7 +127,7 @@ SLICE_ORFS_ROUTE = $(call slice_orfs,flow/slice/route.mk) \
   CTS_ARGS="$(SLICE_CTS_ARGS)" SLICE_CLOCK_REPORT=$(SLICE_REPORTS)/4_clock.rpt
 
 slice-cts: slice-place
-	$(call stage,slice-cts,$(SLICE_STAMPS)/cts,$(SLICE_STAMPS)/place flow/slice/route.mk tools/hooks/slice_pre_cts.tcl tools/hooks/slice_post_cts.tcl flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl flow/slice/port_buffers.tcl flow/slice/report_clock.tcl $(SLICE_SDC),$(LAYOUT_VERSION) $(SLICE_CTS_ARGS),$(SLICE_RESULTS)/4_cts.odb, \
+	$(call stage,slice-cts,$(SLICE_STAMPS)/cts,$(SLICE_STAMPS)/place flow/slice/route.mk tools/hooks/slice_pre_cts.tcl tools/hooks/slice_post_cts.tcl flow/slice/cts_prepare.tcl flow/slice/cts_repair.tcl flow/slice/port_buffers.tcl flow/slice/scan_enable_tree.tcl flow/slice/report_clock.tcl $(SLICE_SDC),$(LAYOUT_VERSION) $(SLICE_CTS_ARGS),$(SLICE_RESULTS)/4_cts.odb, \
 	  $(SLICE_ORFS_ROUTE) do-cts)
 
 slice-grt: slice-cts
@@ -167,12 +168,14 @@ slice-views: slice-final
 
 # full sign-off of the final layout, every mode at both corners
 SLICE_SIGNOFF_JOBS = 4
+SLICE_SIGNOFF_FLAGS ?=
 SLICE_SIGNOFF_INPUTS = signoff/fxagg_slice.toml signoff/fxagg_slice.limits.toml signoff/pending designs/fxagg_slice.json \
-  flow/constraints/fxagg_slice_*.sdc $(SLICE_WORK)/final.def $(SLICE_WORK)/final.gds $(SLICE_WORK)/synth.v
+  flow/constraints/fxagg_slice_*.sdc $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.svh tests/cases/*.hex)) \
+  $(SLICE_WORK)/final.def $(SLICE_WORK)/final.gds $(SLICE_WORK)/synth.v
 
 slice-signoff: slice-final
-	$(call stage,slice-signoff,$(SLICE_STAMPS)/signoff,$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_JOBS),$(abspath $(BUILD))/signoff/fxagg_slice/report.json, \
-	  signoff run signoff/fxagg_slice.toml -j $(SLICE_SIGNOFF_JOBS) --out $(abspath $(BUILD))/signoff/fxagg_slice)
+	$(call stage,slice-signoff,$(SLICE_STAMPS)/signoff,$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS),$(abspath $(BUILD))/signoff/fxagg_slice/report.json, \
+	  signoff run signoff/fxagg_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SLICE_SIGNOFF_FLAGS) --out $(abspath $(BUILD))/signoff/fxagg_slice)
 
 # picture of the routed slice
 slice-picture: slice-final
