@@ -62,6 +62,7 @@ module fxagg_broadcast
   logic                    middle_valid;
   logic [HALVES-1:0][NORM_W-1:0] middle_data;
   logic [SLICES-1:0]       branch_valid;
+  logic                    branch_any;
   logic                    trunk_clk;
   logic [HALVES-1:0]       middle_clk;
   logic [COLUMNS-1:0]      branch_clk;
@@ -71,10 +72,12 @@ module fxagg_broadcast
       trunk_valid <= 1'b0;
       middle_valid <= 1'b0;
       branch_valid <= '0;
+      branch_any <= 1'b0;
     end else begin
       trunk_valid <= send;
       middle_valid <= trunk_valid;
       branch_valid <= {SLICES{middle_valid}};
+      branch_any <= middle_valid;
     end
   end
 
@@ -116,7 +119,12 @@ module fxagg_broadcast
   end
 
   assign upd_valid = branch_valid;
-  assign empty = !trunk_valid && !middle_valid && branch_valid == '0 && busy == '0;
+  // the branch registers sit in the middle channel, so the flag that the empty check reads is a
+  // copy of theirs kept here
+  assign empty = !trunk_valid && !middle_valid && !branch_any && busy == '0;
+
+  assert property (@(posedge clk) disable iff (!rst_n) branch_any == (branch_valid != '0))
+    else $error("broadcast branch flag apart from its registers");
 
   assert property (@(posedge clk) disable iff (!rst_n) ready == (busy == '0))
     else $error("broadcast ready apart from its busy flags");

@@ -309,19 +309,18 @@ module fxagg_config
     assign cfg_wdata[s] = far_wdata[s];
   end
 
-  // The last two stages sit away from the sequencer, so it reads whether they held anything one
-  // cycle late, from registers. A transfer then shows quiet for at most the one cycle after it
-  // leaves the first stage, and the four quiet cycles in a row still start after it has ended.
-  logic middle_seen;
-  logic far_seen;
+  // The last two stages sit beside the slices, so the sequencer reads whether they hold anything
+  // from flags of its own, loaded in step with them from the first stage.
+  logic middle_any;
+  logic far_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      middle_seen <= 1'b0;
-      far_seen <= 1'b0;
+      middle_any <= 1'b0;
+      far_any <= 1'b0;
     end else begin
-      middle_seen <= middle_valid != '0;
-      far_seen <= far_valid != '0;
+      middle_any <= near_valid != '0;
+      far_any <= middle_any;
     end
   end
 
@@ -342,7 +341,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_seen && !far_seen;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
 
   always_comb begin
     all_failed = 1'b1;
@@ -431,6 +430,9 @@ module fxagg_config
   end
 
   assign bist_start = start_far;
+
+  assert property (@(posedge clk) disable iff (!rst_n) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
+    else $error("configuration bus flags apart from its stages");
   assign bist_check = check_far;
 
   always_ff @(posedge clk) begin

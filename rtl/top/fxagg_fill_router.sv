@@ -96,6 +96,9 @@ module fxagg_fill_router
   logic [ROWS-1:0][SLICE_FILL_W-1:0]           near_data;
   logic [ROWS-1:0][ROW_SLICES-1:0]             far_valid;
   logic [SLICES-1:0][SLICE_FILL_W-1:0]         far_data;
+  logic                                        sent_any;
+  logic                                        near_any;
+  logic                                        far_any;
 
   assign dispatch_data = {head_data[40:13], head_data[12:8], head_data[4:0]};
 
@@ -104,10 +107,16 @@ module fxagg_fill_router
       sent <= '0;
       near_valid <= '0;
       far_valid <= '0;
+      sent_any <= 1'b0;
+      near_any <= 1'b0;
+      far_any <= 1'b0;
     end else begin
       sent <= take;
       near_valid <= sent;
       far_valid <= near_valid;
+      sent_any <= take != '0;
+      near_any <= sent_any;
+      far_any <= near_any;
     end
   end
 
@@ -138,7 +147,12 @@ module fxagg_fill_router
     end
   end
 
-  assign empty = port_empty && sent == '0 && near_valid == '0 && far_valid == '0 && credits_full;
+  // the row buses' registers sit across the die, so the empty check reads flags kept beside the
+  // dispatch in step with them
+  assign empty = port_empty && !sent_any && !near_any && !far_any && credits_full;
+
+  assert property (@(posedge clk) disable iff (!rst_n) near_any == (near_valid != '0) && far_any == (far_valid != '0))
+    else $error("fill bus flags apart from its stages");
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS))
