@@ -54,8 +54,13 @@ module fxagg_fill_router
   logic                                dispatch;
   logic                                credits_full;
 
+  // Whether each slice has a fill slot free is kept in a register of its own, loaded with the
+  // next count's test, so that the head's decision does not wait for the counters' adders.
+  logic [SLICES-1:0]                   slot_free;
+  logic [SLICES-1:0][CREDIT_COUNT_W-1:0] credit_next;
+
   assign target = head_data[7:5];
-  assign head_ready = credit[target] != '0;
+  assign head_ready = slot_free[target];
   assign dispatch = head_valid && head_ready;
 
   always_comb begin
@@ -63,10 +68,17 @@ module fxagg_fill_router
     take[target] = dispatch;
   end
 
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      credit_next[s] = credit[s] - CREDIT_COUNT_W'(take[s]) + CREDIT_COUNT_W'(credit_return_far[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= '0;
       credit_return_far <= '0;
+      slot_free <= '1;
       for (int s = 0; s < SLICES; s++) begin
         credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS);
       end
@@ -74,7 +86,8 @@ module fxagg_fill_router
       credit_return <= slice_fil_credit;
       credit_return_far <= credit_return;
       for (int s = 0; s < SLICES; s++) begin
-        credit[s] <= credit[s] - CREDIT_COUNT_W'(take[s]) + CREDIT_COUNT_W'(credit_return_far[s]);
+        credit[s] <= credit_next[s];
+        slot_free[s] <= credit_next[s] != '0;
       end
     end
   end
@@ -155,6 +168,9 @@ module fxagg_fill_router
     else $error("fill bus flags apart from its stages");
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) slot_free[s] == (credit[s] != '0))
+      else $error("fill slot flag apart from its count");
+
     assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS))
       else $error("fill credit returned twice");
   end

@@ -58,13 +58,15 @@ module fxagg_reset_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!source || !own_rst_n) begin
+    if (!synced || !own_rst_n) begin
       core_up <= 1'b0;
     end else if (seen == '1 && busy == '0) begin
       core_up <= 1'b1;
     end
   end
 
-  assign ports_open = source && core_up;
+  // The readies follow the synchronizer alone. Test mode takes the core reset straight from
+  // rst_n for scan, but the ports' readies never depend on the unclocked pin.
+  assign ports_open = synced && core_up;
 
 endmodule
