@@ -36,17 +36,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  set name [$bterm getName]
+  # the port keeps its net, whose name is the port's, and the cells on it move to a new one,
+  # so that no inner net takes a port's name in the netlists written from the layout
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[llength $added]"]
-  set port_net [odb::dbNet_create $block "port_net_[llength $added]"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block "port_net_[llength $added]"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
