@@ -49,6 +49,15 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# A slice numbers its takers 0 to 31, so bits 7:5 of its book's taker number are zero, and the
+# top's book chain adds the slice number there. Bits 27:22 of a book are reserved and always
+# zero (specification, section Book).
+[[allow]]
+what = "constant_output"
+names = ["bk_data[5]", "bk_data[6]", "bk_data[7]", "bk_data[22]", "bk_data[23]", "bk_data[24]",
+         "bk_data[25]", "bk_data[26]", "bk_data[27]"]
+reason = "taker bits that the top fills in with the slice number, and the book's reserved bits"
+
 # the sustained workload's steady window gives the peak-load activity
 [power]
 workload = "test=workload"
