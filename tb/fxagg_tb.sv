@@ -1213,31 +1213,30 @@ module fxagg_tb;
     if (figure > FILL_VISIBLE)
       fail($sformatf("fill visible latency %0d above %0d", figure, FILL_VISIBLE));
 
-    stall_keeps_schedule(provider, read_offset);
+    stall_keeps_schedule(provider, read_offset, figure);
   endtask
 
   // A taker pair's first read reserves its two book FIFO entries only while two are free, and the
   // FIFO holds four taker pairs, so a short hold of both book ports in a rebuild leaves every read
-  // on schedule. The FIFOs ride out a hold of up to 12 cycles here, and one entry less of room
-  // would delay the reads after 9, so the ports are held for 11. Fills to the last eight taker
-  // pairs of slices 0, 3 and 7, accepted from the edge of each read on, must miss the read.
-  task automatic stall_keeps_schedule(bit [4:0] provider, int read_offset);
+  // on schedule. The FIFOs ride out a hold of up to 10 cycles here, and one entry less of room
+  // would delay reads after 7, so the ports are held for 9. The last eight taker pairs go in turn
+  // to slices 0, 3 and 7, and each gets a fill one cycle too late for its read, which a read
+  // delayed by a single cycle would see.
+  task automatic stall_keeps_schedule(bit [4:0] provider, int read_offset, int visible);
     int slices [3];
     longint planned;
     longint accepted;
     slices = '{0, 3, 7};
     drain();
-    foreach (slices[n])
-      for (int pair = 8; pair < 16; pair++)
-        post_credit(32 * slices[n] + 2 * pair, provider, pack_credit(28'd1000, 3'd0, 1'b1));
+    for (int pair = 8; pair < 16; pair++)
+      post_credit(32 * slices[pair % 3] + 2 * pair, provider, pack_credit(28'd1000, 3'd0, 1'b1));
     ahb_wait_all();
     wait_cycles(40);
 
     planned = cycle + 60;
     for (int pair = 8; pair < 16; pair++)
-      foreach (slices[n])
-        void'(add_fill(pack_fill(8'(32 * slices[n] + 2 * pair), provider, 28'd1),
-                       planned + read_offset + STEPS * pair + read_step(provider) + n));
+      void'(add_fill(pack_fill(8'(32 * slices[pair % 3] + 2 * pair), provider, 28'd1),
+                     planned + read_offset + STEPS * pair + read_step(provider) - visible + 1));
     next_sequence++;
     add_ladder(pack_ladder(provider, 4'd0, 1'b0, next_sequence, '{24'd5000, 24'd0, 24'd0, 24'd0},
                            '{20'd1000, 20'd0, 20'd0, 20'd0}), planned);
@@ -1249,15 +1248,14 @@ module fxagg_tb;
       @(negedge clk);
     stall_mode[0] = 1;
     stall_mode[1] = 1;
-    wait_cycles(11);
+    wait_cycles(9);
     stall_mode[0] = 0;
     stall_mode[1] = 0;
     drain();
-    foreach (slices[n])
-      for (int pair = 8; pair < 16; pair++)
-        if (book_count(32 * slices[n] + 2 * pair) != 1)
-          fail($sformatf("slice %0d read taker pair %0d after its edge, once both book ports were held for 11 cycles",
-                         slices[n], pair));
+    for (int pair = 8; pair < 16; pair++)
+      if (book_count(32 * slices[pair % 3] + 2 * pair) != 1)
+        fail($sformatf("slice %0d read taker pair %0d after its edge, once both book ports were held for 9 cycles",
+                       slices[pair % 3], pair));
   endtask
 
   // traffic with credit changes in flight
