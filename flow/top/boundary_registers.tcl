@@ -30,14 +30,14 @@ proc net_loads {net} {
 # The registers that sample a net through repeaters and at most three gates, each of whose
 # outputs drives at most two loads, such as the register's own reset or a skid buffer's
 # input select.
-proc output_registers {net} {
+proc output_registers {net {fanout 2}} {
   set registers {}
   set front [list $net]
   for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
     set next {}
     foreach current $front {
       set loads [net_loads $current]
-      if {[llength $loads] > 4 || ($depth > 0 && [llength $loads] > 2)} {
+      if {[llength $loads] > 4 || ($depth > 0 && [llength $loads] > $fanout)} {
         continue
       }
       foreach load $loads {
@@ -51,6 +51,7 @@ proc output_registers {net} {
         if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
           continue
         }
+        lappend ::boundary_gates $inst
         foreach candidate [$inst getITerms] {
           if {[[$candidate getMTerm] getIoType] eq "OUTPUT" && [$candidate getNet] ne "NULL"} {
             lappend next [$candidate getNet]
@@ -67,6 +68,7 @@ proc output_registers {net} {
 proc input_register {net} {
   set driver [net_driver $net]
   for {set hop 0} {$hop < 2 && $driver ne "NULL" && [is_repeater $driver]} {incr hop} {
+    lappend ::boundary_gates $driver
     set driver [net_driver [[$driver findITerm A] getNet]]
   }
   if {$driver ne "NULL" && [is_register $driver]} {
@@ -75,9 +77,13 @@ proc input_register {net} {
   return {}
 }
 
+# Returns each register with the places of the pins it faces. The gates and repeaters met on the
+# way from a pin to its register are kept in ::boundary_gates with the same places, so that they
+# can be held beside the pins too.
 proc boundary_registers {block} {
   set dbu [$block getDbUnitsPerMicron]
   set points [dict create]
+  set ::gate_points [dict create]
   foreach slice [$block getInsts] {
     if {[[$slice getMaster] getName] ne "fxagg_slice"} {
       continue
@@ -89,7 +95,7 @@ proc boundary_registers {block} {
       }
       set box [$iterm getBBox]
       set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      set registers {}
+      set ::boundary_gates {}
       if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
         set registers [input_register $net]
       } else {
@@ -97,6 +103,9 @@ proc boundary_registers {block} {
       }
       foreach register $registers {
         dict lappend points [$register getName] $point
+      }
+      foreach gate [lsort -unique $::boundary_gates] {
+        dict lappend ::gate_points [$gate getName] $point
       }
     }
   }
@@ -108,6 +117,7 @@ proc boundary_registers {block} {
     }
     set box [$port getBBox]
     set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set ::boundary_gates {}
     if {[$port getIoType] eq "INPUT"} {
       set registers [output_registers [$port getNet]]
     } else {
@@ -115,6 +125,9 @@ proc boundary_registers {block} {
     }
     foreach register $registers {
       dict lappend points [$register getName] $point
+    }
+    foreach gate [lsort -unique $::boundary_gates] {
+      dict lappend ::gate_points [$gate getName] $point
     }
   }
   return $points

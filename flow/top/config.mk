@@ -36,13 +36,14 @@ export PDN_TCL = $(FXAGG_ROOT)/flow/top/pdn.tcl
 export POST_PDN_TCL = $(FXAGG_ROOT)/flow/top/post_pdn.tcl
 export SCAN_SWAP_TCL = $(FXAGG_ROOT)/flow/top/scan_swap.tcl
 
-# placement: scan chains stitched after the first global placement, the registers beside the
-# slices released after the second, setup repair before the clock tree, then the placed
-# timing report
+# placement: scan chains stitched after the first global placement, setup repair before the
+# clock tree, then the placed timing report
 export SCAN_STITCH_TCL = $(FXAGG_ROOT)/flow/top/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FXAGG_ROOT)/flow/top/boundary_release.tcl
+# The default legalizer packs rows afresh, which moves cells in the narrow middle channel by
+# hundreds of microns; the diamond legalizer keeps every legal cell where it stands.
+export DETAIL_PLACEMENT_ARGS = -use_diamond_legalizer
 export LAYER_PARASITICS_FILE = $(FXAGG_ROOT)/flow/top/wire_rc.tcl
-export PLACE_REPAIR_TCL = $(FXAGG_ROOT)/flow/place_repair.tcl
+export PLACE_REPAIR_TCL = $(FXAGG_ROOT)/flow/top/place_repair.tcl
 export PLACE_REPORT_TCL = $(FXAGG_ROOT)/flow/report_place.tcl
 
 # routing layers
