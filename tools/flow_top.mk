@@ -68,7 +68,7 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_CONFIG) \
   flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/keepouts.tcl \
-  flow/top/post_pdn.tcl flow/top/boundary.tcl flow/top/boundary_registers.tcl \
+  flow/top/post_pdn.tcl flow/top/boundary.tcl flow/top/boundary_registers.tcl flow/top/site_map.tcl \
   flow/top/scan_swap.tcl flow/top/clock_nets.tcl tools/hooks/post_floorplan.tcl flow/top/wire_rc.tcl \
   $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
 
@@ -84,7 +84,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) tools/hooks/post_detail_place.tcl tools/hooks/post_global_place_skip_io.tcl flow/top/scan_stitch.tcl flow/top/boundary_release.tcl flow/place_repair.tcl flow/report_place.tcl,$(TOP_CORES))
+	$(call top_digest,$(TOP_BUILD)/floorplan.odb $(TOP_CONFIG) tools/hooks/post_detail_place.tcl tools/hooks/post_global_place_skip_io.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/report_place.tcl,$(TOP_CORES))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
 	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
@@ -92,6 +92,56 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_ORFS)/reports/asap7/fxagg/base/3_place_timing.rpt $(TOP_BUILD)/place_timing.rpt
+
+# clock tree, routing and GDS on the stock flow's stages, from the placed database, at both
+# corners; the GDS merge takes the slice's own GDS
+TOP_ROUTE_CONFIG := $(CURDIR)/flow/top/route.mk
+SLICE_GDS ?= $(abspath $(BUILD))/fxagg_slice/final.gds
+TOP_ROUTE_CORES ?= 8
+TOP_ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_ROUTE_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  POST_CTS_TCL=$(CURDIR)/tools/hooks/top_post_cts.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/top_pre_global_route.tcl \
+  ADDITIONAL_GDS=$(SLICE_GDS)
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib,$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS_ROUTE) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/cts.odb flow/top/fastroute.tcl tools/hooks/top_pre_global_route.tcl,$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
+	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS_ROUTE) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/grt.odb,$(TOP_ROUTE_CORES))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	cp $(TOP_BUILD)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(SLICE_GDS)
+	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.gds
 
 .PHONY: top-synth top-floorplan top-place top-early FORCE
 top-synth: $(TOP_BUILD)/synth.v

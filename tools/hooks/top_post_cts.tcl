@@ -1,0 +1,1 @@
+source $::env(CTS_REPAIR_TCL)

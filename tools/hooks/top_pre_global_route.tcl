@@ -1,0 +1,1 @@
+source $::env(TOP_ROUTE_LAYERS_TCL)
