@@ -1,0 +1,24 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# From the clock tree on, timing and repair run at both corners, each with the slice's view of
+# that corner. Placement stays at the slow corner alone.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib
+
+# clock tree
+# The stock repair after the tree is skipped; cts_repair.tcl repairs once the port budgets count
+# from the built tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_REPAIR_TCL = $(FXAGG_ROOT)/flow/top/cts_repair.tcl
+export TOP_FUNC_SDC = $(FXAGG_ROOT)/flow/constraints/fxagg_func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+export SKIP_REPORT_METRICS = 1
+
+# routing: layer reserves are set before global routing, since the stock flow applies
+# FASTROUTE_TCL at the floorplan only
+export TOP_ROUTE_LAYERS_TCL = $(FXAGG_ROOT)/flow/top/fastroute.tcl
+
+# only filler cells fill the rows after routing
+override export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
