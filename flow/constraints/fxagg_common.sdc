@@ -63,12 +63,19 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# scan, south
-set scan_ports [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max $test_budget $scan_ports
-set_input_delay {*}$core -min 0 $scan_ports
-set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan, south; chain 19 shifts on hclk, the others on clk
+set core_chain_in [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[19]}]]
+set core_chain_out [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[19]}]]
+set_input_delay {*}$core -max $test_budget [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max $test_budget $core_chain_in
+set_input_delay {*}$core -min 0 $core_chain_in
+set_output_delay {*}$core -max $test_budget $core_chain_out
+set_output_delay {*}$core -min 0 $core_chain_out
+set_input_delay {*}$fabric -max $test_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max $test_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 # Chain data moves only while scan_en is high, which the shift mode times at 10 ns. With scan_en
 # held at 0 every chain head's scan input is deselected by its scan mux and no chain tail feeds
