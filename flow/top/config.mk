@@ -41,7 +41,8 @@ export SCAN_SWAP_TCL = $(FXAGG_ROOT)/flow/top/scan_swap.tcl
 export SCAN_STITCH_TCL = $(FXAGG_ROOT)/flow/top/scan_stitch.tcl
 # The default legalizer packs rows afresh, which moves cells in the narrow middle channel by
 # hundreds of microns; the diamond legalizer keeps every legal cell where it stands.
-export DETAIL_PLACEMENT_ARGS = -use_diamond_legalizer
+export TOP_LEGALIZER_ARGS = -use_diamond_legalizer
+export DETAIL_PLACEMENT_ARGS = $(TOP_LEGALIZER_ARGS)
 export LAYER_PARASITICS_FILE = $(FXAGG_ROOT)/flow/top/wire_rc.tcl
 export PLACE_REPAIR_TCL = $(FXAGG_ROOT)/flow/top/place_repair.tcl
 export PLACE_REPORT_TCL = $(FXAGG_ROOT)/flow/report_place.tcl

@@ -4,7 +4,7 @@
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 
 # port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1
@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 check_placement
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {

@@ -11,7 +11,7 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 repair_timing -setup -repair_tns 100
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
