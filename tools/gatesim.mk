@@ -8,10 +8,11 @@ GATESIM_RUN = poppy sim -nospecify --threads $(GATESIM_THREADS) --build-threads 
 # netlists under test; point these at the routed netlists once they exist
 GATE_SLICE_DB ?= $(SLICE_RESULTS)/3_place.odb
 GATE_SLICE_NETLIST ?= $(GATESIM)/slice_place.v
-GATE_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+GATE_TOP_DB ?= $(TOP_BUILD)/placed.odb
+GATE_TOP_NETLIST ?= $(GATESIM)/top_place.v
 
-# the top's own chains 16 to 19 are not stitched yet; empty this once they are
-GATE_TOP_SCAN_CHAINS ?= 0-15
+# every chain of the top, its own chains 16 to 19 among them
+GATE_TOP_SCAN_CHAINS ?=
 
 .PHONY: gatesim gatesim-reset gatesim-scan gatesim-bist gatesim-faults \
   gatesim-reset-slice gatesim-reset-top gatesim-scan-slice gatesim-scan-top gatesim-bist-slice gatesim-bist-top
@@ -25,6 +26,11 @@ $(GATESIM)/slice_place.v: $(GATE_SLICE_DB)
 	@mkdir -p $(@D)
 	NETLIST_DB=$(GATE_SLICE_DB) NETLIST_OUT=$@ laypnr -exit -no_init -threads 1 tb/gate/write_netlist.tcl \
 	  > $(GATESIM)/slice_place.log 2>&1 || { tail -20 $(GATESIM)/slice_place.log; exit 1; }
+
+$(GATESIM)/top_place.v: $(GATE_TOP_DB)
+	@mkdir -p $(@D)
+	NETLIST_DB=$(GATE_TOP_DB) NETLIST_OUT=$@ laypnr -exit -no_init -threads 1 tb/gate/write_netlist.tcl \
+	  > $(GATESIM)/top_place.log 2>&1 || { tail -20 $(GATESIM)/top_place.log; exit 1; }
 
 # the kit's models are RVT only, so each threshold gets a renamed copy of them
 $(GATESIM)/cells/stamp:
