@@ -183,7 +183,7 @@ unit                   function
 ====================== ==========================================================
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
-broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in three stages: the trunk register, a register for each half of the die and one for each column of two slices, and tracking of each slice's update register
+broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in two stages: the trunk register and a register for each column of two slices, and tracking of each slice's update register
 fill router            port register of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
@@ -212,20 +212,20 @@ stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
 normalizer                                    5      6
-broadcast trunk, slice input register         3      9
-first credit and ladder read issued           1      10
-the other seven provider reads                7      17
-macro, output register, credit forwarding     3      20
-screen                                        1      21
-sort of each provider's levels                1      22
-tournament                                    2      24
-running merge                                 1      25
-book FIFO                                     1      26
-row chain, egress register                    2      28
-total                                         28
+broadcast trunk, slice input register         2      8
+first credit and ladder read issued           1      9
+the other seven provider reads                7      16
+macro, output register, credit forwarding     3      19
+screen                                        1      20
+sort of each provider's levels                1      21
+tournament                                    2      23
+running merge                                 1      24
+book FIFO                                     1      25
+row chain, egress register                    2      27
+total                                         27
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The broadcast has three stages, so that no stage crosses the whole die. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 5 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 34 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------

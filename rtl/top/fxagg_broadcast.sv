@@ -52,32 +52,26 @@ module fxagg_broadcast
     end
   end
 
-  // Trunk, the same three stages to every slice. The middle stage has a copy for each half of
-  // the die, and the branch stage one for each column, so that the branch registers can sit in
-  // the middle channel between each column's two slices and no stage crosses the whole die.
-  localparam int HALVES = 2;
-
+  // Trunk, the same two stages to every slice. The branch stage is kept apart for each column,
+  // so that it can sit in the middle channel between the column's two slices; the trunk feeds
+  // the four branch copies over one bus along the channel, which a middle stage per half of the
+  // die had doubled where the halves' buses ran side by side.
   logic                    trunk_valid;
   logic [NORM_W-1:0]       trunk_data;
-  logic                    middle_valid;
-  logic [HALVES-1:0][NORM_W-1:0] middle_data;
   logic [SLICES-1:0]       branch_valid;
   logic                    branch_any;
   logic                    trunk_clk;
-  logic [HALVES-1:0]       middle_clk;
   logic [COLUMNS-1:0]      branch_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trunk_valid <= 1'b0;
-      middle_valid <= 1'b0;
       branch_valid <= '0;
       branch_any <= 1'b0;
     end else begin
       trunk_valid <= send;
-      middle_valid <= trunk_valid;
-      branch_valid <= {SLICES{middle_valid}};
-      branch_any <= middle_valid;
+      branch_valid <= {SLICES{trunk_valid}};
+      branch_any <= trunk_valid;
     end
   end
 
@@ -92,36 +86,24 @@ module fxagg_broadcast
     trunk_data <= in_data;
   end
 
-  for (genvar h = 0; h < HALVES; h++) begin : g_half
-    fxagg_clock_gate u_middle_gate (
-      .clk         (clk),
-      .enable      (trunk_valid),
-      .test_enable (scan_en),
-      .gated_clk   (middle_clk[h])
-    );
-
-    always_ff @(posedge middle_clk[h]) begin
-      middle_data[h] <= trunk_data;
-    end
-  end
-
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     fxagg_clock_gate u_branch_gate (
       .clk         (clk),
-      .enable      (middle_valid),
+      .enable      (trunk_valid),
       .test_enable (scan_en),
       .gated_clk   (branch_clk[c])
     );
 
     always_ff @(posedge branch_clk[c]) begin
-      upd_data[c] <= middle_data[c * HALVES / COLUMNS];
+      upd_data[c] <= trunk_data;
     end
   end
 
   assign upd_valid = branch_valid;
+
   // the branch registers sit in the middle channel, so the flag that the empty check reads is a
   // copy of theirs kept here
-  assign empty = !trunk_valid && !middle_valid && !branch_any && busy == '0;
+  assign empty = !trunk_valid && !branch_any && busy == '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) branch_any == (branch_valid != '0))
     else $error("broadcast branch flag apart from its registers");
