@@ -46,7 +46,8 @@ TOP_SYNTH_ENV := \
   SIGNOFF_SDC_DIR=/opt/signoff \
   SDC_FILE=$(TOP_SDC) \
   SYNTH_SETUP_UNCERTAINTY=$(TOP_SYNTH_MARGIN) \
-  SYNTH_MARGIN_CLOCK=clk
+  SYNTH_MARGIN_CLOCK=clk \
+  SYNTH_KEEP_MODULES=fxagg_normalizer
 
 $(TOP_BUILD)/synth.inputs: FORCE
 	$(call top_digest,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_SYNTH_LIBS) $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef,$(TOP_SYNTH_ENV))
@@ -68,7 +69,7 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_CONFIG) \
   flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/keepouts.tcl \
-  flow/top/post_pdn.tcl flow/top/boundary.tcl flow/top/boundary_registers.tcl flow/top/site_map.tcl \
+  flow/top/post_pdn.tcl flow/top/boundary.tcl flow/top/boundary_registers.tcl flow/top/site_map.tcl flow/top/regions.tcl \
   flow/top/scan_swap.tcl flow/top/clock_nets.tcl tools/hooks/post_floorplan.tcl flow/top/wire_rc.tcl \
   $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice_slow.lib
 

@@ -18,6 +18,11 @@ set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 set_register_policy keep
 set_keep_registers
 
+# modules that the flow keeps whole, so that the floorplan can fence their cells
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 set defines {}
 if {[info exists ::env(SYNTH_DEFINES)]} {
   foreach define $::env(SYNTH_DEFINES) {
