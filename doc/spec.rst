@@ -427,7 +427,7 @@ The design has full scan. The flops are swapped for scan flops after the floorpl
 chains       clock       contents
 ============ =========== ========================================================
 0 to 15      ``clk``     slice ``s`` chain ``j`` is chain ``2s+j``
-16 to 18     ``clk``     top core-domain flops
+16 to 18     ``clk``     top core-domain flops of the north margin, the south margin and the rest
 19           ``hclk``    AHB bridge and its synchronizers on the ``hclk`` side
 ============ =========== ========================================================
 

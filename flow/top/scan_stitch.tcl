@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Chains 16 to 18 take the core-clock flops and chain 19 the fabric-clock flops, in the order of
-# vertical strips of 20 um, down and up in turn. Top signals cross the slices only on the
-# vertical M7, so a chain jumps across a slice row rather than along it.
+# Chain 16 takes the core-clock flops of the north margin, chain 17 those of the south margin and
+# chain 18 the rest (the west and east columns and the middle channel), so that no chain crosses
+# a slice row; chain 19 takes the fabric-clock flops. Each runs in vertical strips of 20 um,
+# down and up in turn.
 set strip_width 20.0
 source [file join [file dirname [info script]] clock_nets.tcl]
 set domain_nets [dict create clk [clock_tree_nets $block clk] hclk [clock_tree_nets $block hclk]]
@@ -69,12 +70,28 @@ proc stitch {block chain members} {
   puts "scan chain $chain: [llength $members] flops"
 }
 
-set core_order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops clk]]] {lindex $entry 2}]
-set core_chains {16 17 18}
-set per_chain [expr {int(ceil([llength $core_order] / double([llength $core_chains])))}]
-foreach chain $core_chains {
-  set first [expr {($chain - [lindex $core_chains 0]) * $per_chain}]
-  stitch $block $chain [lrange $core_order $first [expr {$first + $per_chain - 1}]]
+# the margins lie above the north row of slices and below the south row
+set rows_low [[$block getDieArea] yMax]
+set rows_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fxagg_slice"} {
+    set rows_low [expr {min($rows_low, [[$inst getBBox] yMin])}]
+    set rows_high [expr {max($rows_high, [[$inst getBBox] yMax])}]
+  }
+}
+set areas [dict create 16 {} 17 {} 18 {}]
+foreach entry [dict get $flops clk] {
+  set y [expr {[[[lindex $entry 2] getBBox] yMin]}]
+  if {$y >= $rows_high} {
+    dict lappend areas 16 $entry
+  } elseif {$y < $rows_low} {
+    dict lappend areas 17 $entry
+  } else {
+    dict lappend areas 18 $entry
+  }
+}
+dict for {chain entries} $areas {
+  stitch $block $chain [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {lindex $entry 2}]
 }
 set fabric_order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops hclk]]] {lindex $entry 2}]
 stitch $block 19 $fabric_order
