@@ -85,7 +85,30 @@ flow-ci: slice-check slice-slack slice-legal slice-layout slice-early slice-abst
 
 test: model-test bench
 
-ci: model-test bench mutants coverage flow-ci eqcheck
+ci: model-test bench mutants coverage flow-ci eqcheck gatesim
+
+# The sign-off build: both levels from the RTL to GDS, the sign-off command at each level in
+# every mode and corner, and the project's own checks on the final netlists. The top is built
+# again, in a folder of its own, on the routed slice's views.
+SIGNOFF_TOP = $(BUILD)/fxagg_signoff
+SIGNOFF_SLICE_VIEWS = $(BUILD)/fxagg_slice/views
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-signoff slice-views
+	$(MAKE) eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
+
+signoff-top: signoff-slice
+	$(MAKE) top-final TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+	$(MAKE) eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
+	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
+	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
+	  GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
+	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
+	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
 
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

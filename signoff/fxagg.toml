@@ -1,14 +1,18 @@
 include = "signoff/fxagg.limits.toml"
 design = "design.json"
 
-# the layout that the layout checks read; CI points it at the placed DEF
+# The layout that the layout checks read, the top's build folder and the slice's views. CI points
+# the layout at the placed DEF and reads the placed slice's abstract; the sign-off build reads
+# the routed slice's views.
 [vars]
 layout = "build/fxagg/final.def"
+top = "build/fxagg"
+slice_views = "build/fxagg_slice"
 
 [files]
-synth = "build/fxagg/synth.v"
+synth = "$top/synth.v"
 def = "$layout"
-gds = "build/fxagg/final.gds"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -20,9 +24,9 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fxagg_slice"
-lef = "build/fxagg_slice/fxagg_slice.lef"
+lef = "$slice_views/fxagg_slice.lef"
 gds = "build/fxagg_slice/final.gds"
-lib = { slow = "build/fxagg_slice/fxagg_slice_slow.lib", fast = "build/fxagg_slice/fxagg_slice_fast.lib", typical = "build/fxagg_slice/fxagg_slice_typical.lib" }
+lib = { slow = "$slice_views/fxagg_slice_slow.lib", fast = "$slice_views/fxagg_slice_fast.lib", typical = "$slice_views/fxagg_slice_typical.lib" }
 
 [[mode]]
 name = "func"
