@@ -2,81 +2,119 @@ Top placed on the slice abstract
 ================================
 
 The top was synthesized with the slice as a black box from its slow timing view, floorplanned
-around the eight slices of the real abstract (208.656 x 199.8 um) and placed, at the slow corner
-with 5% OCV, 25 ps of setup uncertainty and ideal clocks. It is placed at full size from the
-committed scripts, but its timing is far from the target of about -42 ps: the last committed
-state reads -1,412.1 ps (TNS -502.7 ns) in the run that CI makes (``make top-place``, 4 threads,
-commit 3d56d21), the same as run 3.
+around the eight slices of the abstract (208.656 x 199.8 um) and placed, at the slow corner with
+5% OCV, 25 ps of setup uncertainty and ideal clocks. Its own logic is small (about 36,000 cells,
+12,000 of them registers), but it lies in narrow strips: the west column of 56 um, the margins
+of 18 and 24 um, the east column of 22 um and the middle channel of 12 um, around 334,000 um2
+of slices. The target is a setup slack no worse than about -42 ps; no run has reached it.
 
 What ran
 --------
 
-``make top-place`` and ``make top-early`` in a build folder outside the checkout, with the slice
-views of the placed slice (slice_place.rst). Each run below changed one thing.
+``make top-place`` on 4 threads, in a build folder of its own, with the views of the placed
+slice (slice_place.rst). The timing of each run was read with the committed SDC and the top's
+placement estimate (``flow/top/wire_rc.tcl``) and grouped by the units at both ends of each
+failing path. Runs 1 to 4 are the first session's.
 
-================================================= ========= =========== ===================================
-Run                                               WNS (ps)  TNS (ps)    worst paths
-================================================= ========= =========== ===================================
-1 first placement, no setup repair                -1,668.2  -143,154.6  fill row bus to the far slices
-2 a fill and configuration register per slice,    -319.9    -38,217.5   slice outputs into the
-  setup repair after placement                                          configuration unit, its read mux
-3 slice outputs registered, read sources a cycle  -1,412.1  -502,681.1  inside the normalizer
-  ahead (the committed RTL), 6 threads
-4 as 3, with the west-column units' registers     -1,480.9  -433,608.5  inside the normalizer
-  held to the west column (not kept)
-================================================= ========= =========== ===================================
+=== ============================================================================ ========= ==========
+run change                                                                        WNS (ps)  TNS (ns)
+=== ============================================================================ ========= ==========
+1   first placement, no setup repair                                              -1,668.2  -143.2
+2   a fill and configuration register per slice, setup repair after placement    -319.9    -38.2
+3   slice outputs registered, read sources a cycle ahead                          -1,412.1  -502.7
+4   as 3, west-column registers held in the west column (not kept)                -1,480.9  -433.6
+5   normalizer multiplier in carry-save stages, a branch register per column, a   -920.1    -258.7
+    reset copy per unit, registered empty flags, registers facing slice pins
+    held beside them, scan chains stitched
+6   the query for such registers follows a few gates; middle channel open         -1,333.7  -364.4
+7   three-stage broadcast, configuration and fill buses; estimates on M4 and M7   -305.1    -38.8
+8   registers facing the ladder, fill and book ports held too; broadcast ready    -435.2    -49.8
+    from a register (synthesis without its margin: the netlist was built for area)
+9   synthesis with a setup uncertainty of 75 ps                                   -307.6    -34.6
+10  one rate copy in the normalizer, registered row-stage flag                    -458.8    -43.2
+11  empty and quiet flags kept in step with the bus stages; bus stages held at    -505.4    -54.7
+    the centre of their loads
+12  one free site kept after each held cell; bus stages moved halfway to their    -347.0    -30.8
+    sources after global placement (122 of 547 found)
+13  held cells fixed through detailed placement                                   -410.8    -40.3
+14  the halfway move follows repeaters (547 moved)                                -616.8    -180.7
+15  no halfway move; readies from the synchronizer; fill slot flags               -467.7    -73.0
+16  diamond legalizer; held cells fixed for good                                  -788.5    -108.3
+17  gates and repeaters between held registers and their pins held too          -481.0    -93.1
+18  broadcast back to two stages (trunk to the four column copies)               -950.9    -112.5
+19  normalizer kept whole by synthesis and fenced in the west column             -356.1    -4.4
+20  configuration and egress fenced too (not kept); scan chains by margin         -394.9    -11.9
+    (kept)
+21  normalizer fence clear of the fill port and of a 10 um strip along the west  -189.3    -2.5
+    edge (the committed state)
+=== ============================================================================ ========= ==========
 
-Run 1 failed by 1.67 ns on the fill router's row bus: one register per row drove the fill inputs of
-all four slices of the row, about 850 um::
+Causes and fixes
+----------------
 
-    u_fill.far_data[58]$_DFFE_PP_/QN ... u_slice7/fil_data[20]   -1668.2 (VIOLATED)
+The normalizer's single multiply stage was the latest path at synthesis and missed by 1.4 ns once
+placed. Its five rows per part now reduce in carry-save form over two stages, and the carry
+propagation has a stage of its own (runs 5 onwards; the normalizer has not been the worst unit
+since run 7).
 
-A register per slice for the fill and configuration buses, and setup repair after placement as the
-slice has it, brought run 2 to -320 ps. Its worst paths were slice outputs (fail flags, done,
-idle, mem_busy) crossing the die into the configuration and reset units, and the configuration
-read mux, whose sources lie apart in the west column::
+Once the registers that face slice pins were held beside them (run 5), every one-cycle bus across
+the die missed instead: a register in the top's units drove the far registers across 850 um.
+The broadcast, configuration and fill buses were given a middle stage (run 7), and the placement
+estimate was moved from the platform's mean of all layers to M4 across and M7 up, since the
+top's long nets cross the slices on M7 only. That run gave -305 ps.
 
-    u_slice0 -> u_config.fail[0]$_DFF_P_                          -319.9
-    u_config.index[0]$_DFFE_PP_ -> u_config.ack_rdata[14]$_DFFE_PP_ -276.2
+Three faults of the layout tool cost most of the later runs. The default legalizer packs rows
+afresh on every call, and in the middle channel it moved held registers by up to 380 um (a
+legal placement run through it again moved cells by 7.8 um on average); the diamond legalizer
+keeps legal cells where they are (run 16). Global placement counts the slices' area in the
+density of the 12 um channel, so it pushed the inverter between a branch register and its two
+slice pins into the north margin, 200 um from both::
 
-Those were answered in the RTL by a return register beside each slice and a cycle that selects and
-registers each read source before the answer. In run 3, which was placed on that netlist, the
-normalizer's multiply stage fell apart instead: its cells were spread along the margins, up to
-500 um from its own registers, with about 25 cells and four long wires between two registers::
+    u_broadcast.upd_data[980]$_DFF_P_ (775.5, 231.4) -> _39862_ (INV) at (778.7, 438.5) -> u_slice7/upd_data[164]   -495.5
 
-    u_normalizer.select_data[50]$_DFF_P_ -> u_normalizer.multiply_part[85]$_DFF_P_  -1412.1
+Holding those gates beside the pins (run 17) closed every branch-to-slice path. Timing-driven
+global placement also buffers long nets itself, so a search behind a register's data pin must
+pass repeaters (run 14).
 
-Holding the registers of the west-column units to that column (run 4) did not help, because the
-multiplier's logic cells carry no unit name after flat synthesis and still spread. The change was
-not kept. The endpoints that miss in run 4, grouped by the units at both ends:
+The middle stage per half of the die (run 7) ran two 272-bit buses side by side through the west
+half of the middle channel, and the channel's busiest cut needed every free track (see
+top_route.rst). With the branch registers and their gates held beside the slice pins, the
+trunk meets the four column copies in one cycle, so the broadcast went back to two stages
+(run 18). The normalizer's stages then spread again, until synthesis kept the module whole and
+the floorplan fenced it in the west column (run 19). The fence at first covered the fill port,
+whose skid and credit logic it pushed away (runs 19 and 20); run 21 moves it below the port.
+The configuration unit and the egress were fenced too in run 20, but their registers held beside
+the slices lost their enable gates to the fence, 850 um away, and those fences were dropped.
 
-========================================= =========== ===========
-start unit -> end unit                    endpoints   worst (ps)
-========================================= =========== ===========
-normalizer -> normalizer                  633         -1,481
-configuration -> configuration            101         -125
-configuration -> slices                   173         -938
-ingress -> ingress, normalizer            98          -373
-reset control -> fill router, chains      77          -348
-normalizer -> broadcast                   27          -392
-broadcast -> slices                       12          -150
-========================================= =========== ===========
+Where it stands
+---------------
 
-Diagnosis and next steps
-------------------------
+The committed state (run 21) misses by 189.3 ps, TNS -2.5 ns, on 41 endpoints:
 
-The top's own logic is small (about 37,000 cells in a die of 945 x 454 um), and the placer spreads
-it over the channels and margins. Placement alone decides whether a deep stage holds together,
-which is why runs 2 and 3 differ by a second on paths that the RTL change did not touch. The next
-runs need, in this order: a fifth normalizer stage that splits the multiply (first book 27 cycles,
-bound 32) and a hierarchical synthesis that keeps the normalizer's logic named, so that a region
-holds all of it; the per-slice configuration and fill registers placed beside their slices by
-query; the core reset distributed through a register tree instead of one net; and the ingress
-skid buffer's select fanout duplicated.
+============================================= =========== ===========
+start -> end                                  endpoints   worst (ps)
+============================================= =========== ===========
+fill port -> fill skid                        4           -189
+slices' ``bk_valid`` -> book chain nodes      9           -142
+configuration: rate read through the table    16          -130
+normalizer, carry-propagate stage             10          -75
+reset copy -> configuration                   2           -43
+============================================= =========== ===========
+
+- A book chain node decides whether to take a book from its west neighbour in the same cycle
+  as its own slice offers one, so the slice's ``bk_valid`` (out at about 280 ps) passes the
+  node's arbitration before a register. A registered offer would cut it, at some cost to the
+  chain's throughput (the update interval is 132 cycles against 136).
+- The fill port's ``fil_valid`` reaches the skid's ready register through its control logic
+  within the port budget of 415 ps.
+- The configuration unit reads the rate table inside the fenced normalizer through a 16-way
+  multiplexer in one cycle.
+
+The results between runs 11 and 18 moved by up to 440 ps on paths that the changes did not
+touch, because each change also moved the global placement of the unheld logic.
 
 Not checked
 -----------
 
-The top has no scan chains (its 3 core-clock chains and the fabric-clock chain are not swapped or
-stitched). Hold, clock trees, routing and the grid on the real abstract were not run.
-``make top-early`` passes (lock, taps, exceptions, constrained, sdc).
+Hold, clock trees and routing are not part of these runs (see top_route.rst for the first
+routed trial). ``make top-early`` and the floorplan and channel checks pass on the placed top.
