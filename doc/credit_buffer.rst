@@ -402,9 +402,9 @@ one slice throughout.
      - rule 3 (kept entries)
    * - With no ladder traffic, start with a CREDIT read, then load all 1,024
        entries of one slice, loading takers 2k and 2k+1 of each provider back
-       to back so that each word is written without a read, and read every
-       entry back.
-     - ``credit_load``
+       to back so that each word is written without a read, and read back the
+       128 entries of four takers, which cover every bank.
+     - ``workload`` (its set-up)
      - no self read, write without a read
    * - Restrict fills and credit accesses to takers 0 to 3 and providers 0, 1,
        8, 9, 16, 17, 24 and 25 (16 words, two per bank) while updates run back

@@ -66,8 +66,8 @@ The plan was reviewed before design work, and every finding below was shown with
      - serious
      - About 870 um of wire from the clock pin to a slice pin cost 300 to 420 ps, and a 250 um slice tree to about 8,000 sinks 250 to 300 ps. A 400/200 split missed the 650 ps cap, and the top's boundary registers sat 200 ps early.
      - LVT buffers on double-width M6 and M7 for trunk and H-tree, a split of 350 ps in the top and 280 ps in the slice, and boundary registers clocked from taps matched to the slice's insertion.
-     - runs/ top clock tree record (insertion and skew on the flat clock network at both corners)
-     - not run yet, pending
+     - runs/top_route.rst (first routed trial of the top), then the top's own trunk and H-tree with its measurement on the flat clock network at both corners
+     - open: the slice's own tree has 280 ps of insertion at SS (runs/slice_route.rst); the top's trial used the stock tree builder, which gave 800 to 1144 ps and 344 ps of skew; the planned trunk and H-tree and the measurement script are not built
    * - DR10
      - minor
      - The plan called the slices lockstep, but ``bk1_ready`` low holds the south row while the north row runs on.
@@ -85,7 +85,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - The M7 power vias in the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires.
      - Judged at the top's first global route. If it overflows there, the broadcast goes to two beats of 136 bits, at one cycle of first-book latency.
      - runs/top_congestion_dr12.rst (global route at the first placement)
-     - run on the slice abstract: 215 edges over the 25% reserve and none short of a real track, busiest cut of the middle channel at 59% of its free tracks, so one beat stays
+     - run on the slice abstract: 215 edges over the 25% reserve and none short of a real track, busiest cut of the middle channel at 59% of its free tracks, so one beat stays. Open again: with a branch register per column held beside the slice pins the busiest cut is at 91 to 94% of its free tracks, and the first routed trial's global route did not converge (runs/top_route.rst); the two-beat broadcast is not adopted yet
    * - R2-1
      - serious
      - Every level above about 1.05 million USD (2^20) was dropped for every taker, because its 20-bit notional saturated to all ones, which the screen treats as unpriced.
