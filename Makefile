@@ -98,6 +98,7 @@ SIGNOFF_SLICE_VIEWS = $(BUILD)/fxagg_slice/views
 signoff: signoff-slice signoff-top
 
 signoff-slice: slice-signoff slice-views
+	$(PYTHON) flow/check_layout.py slvt $(SLICE_WORK)/final.def $(LAYOUT_LEFS)
 	$(MAKE) eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
 	$(MAKE) gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
 
@@ -107,6 +108,7 @@ signoff-top: signoff-slice
 	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
 	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
 	  GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
+	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
 	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
 
