@@ -144,6 +144,28 @@ top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.gds
 
+# flat timing of both levels' final netlists with each slice copy's parasitics, every mode at
+# both corners, each in a session of its own, with the clock's insertion and the skew across
+# slices (DR9)
+FLAT_SLICE_WORK = $(abspath $(BUILD))/fxagg_slice
+flat_libs = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(TOP_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) \
+  $(TOP_LIBS)/fakeram_256x128.lib $(TOP_LIBS)/fakeram7_128x64.lib
+
+.PHONY: top-flat
+top-flat: $(TOP_BUILD)/final.gds
+	for mode in func shift bist; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(call flat_libs,SS)"; else libs="$(call flat_libs,FF)"; fi; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(abspath $(TOP_BUILD))/flat/$$mode.$$corner FLAT_LIBS="$$libs" \
+	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_WORK)/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_WORK)/results/asap7/fxagg_slice/base/6_final.spef \
+	    FLAT_TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_SDC=flow/constraints/fxagg_$$mode.sdc \
+	      laypnr -exit -no_init -threads $(TOP_CORES) flow/flat_timing.tcl > $(TOP_BUILD)/flat_$$mode.$$corner.log 2>&1 \
+	      || { tail -5 $(TOP_BUILD)/flat_$$mode.$$corner.log; exit 1; }; \
+	    grep '^flat' $(TOP_BUILD)/flat_$$mode.$$corner.log; \
+	  done; \
+	done
+
 .PHONY: top-synth top-floorplan top-place top-early FORCE
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
