@@ -109,6 +109,7 @@ signoff-top: signoff-slice
 	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
 	  GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
+	$(MAKE) top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
 	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
 
