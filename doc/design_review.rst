@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan and R2-1 to R2-3 from the second review. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
+The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan and R2-1 to R2-4 from the second review. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +104,9 @@ The plan was reviewed before design work, and every finding below was shown with
      - CREDIT accesses get ERROR from BIST start until the final clear ends. Accesses accepted before the start finish before the march.
      - bench runs test=ahb and test=bist
      - passes on the RTL at both levels
+   * - R2-4
+     - serious
+     - A bid quoted at 2 under a markup of 5 wrapped to 16,777,213 in 24-bit arithmetic and would have led every book; an ask near the top of the range would wrap to almost zero.
+     - The marked-up price saturates: a bid is floored at 0 and an ask capped at 2^24 - 1, so such a level ranks last on its side. The reference model applies the same rule.
+     - bench run test=cases (case screen_limits: bids under the largest markup, asks at the top of the range)
+     - passes on the RTL at both levels; the rule stood in the specification before the review
