@@ -2,9 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Slack is setup slack at the slow corner (SS) with
-5% OCV and 25 ps of setup uncertainty, with ideal clocks and placement parasitics. Hold,
-overflow and DRC are not measured before the clock tree and routing, which no run has reached.
-Area is the placed standard-cell area without macros.
+5% OCV and 25 ps of setup uncertainty, with ideal clocks and placement parasitics up to
+placement, and with the built tree and extracted parasitics after routing. Hold is the worst
+hold slack at the fast corner (FF), and overflow counts gcell edges over the global route's
+reserve. Hold, overflow and DRC are measured from the clock tree and routing on. Area is the
+standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,26 @@ Area is the placed standard-cell area without macros.
      - not run
      - 13,002
      - slice_place.rst
+   * - slice routed
+     - slice
+     - routed, ECO, GDS and views
+     - +8.6
+     - 0
+     - +6.7
+     - 20 over the 15% reserve, none over capacity
+     - 0
+     - 13,718
+     - slice_route.rst
+   * - slice sign-off
+     - slice
+     - full sign-off, unfinished
+     - +18.3
+     - 0
+     - +8.1
+     - --
+     - 0 judged (55,836 markers of rules that stock blocks break)
+     - 13,718
+     - slice_route.rst
    * - top grid (DR8)
      - top
      - placement, static drop

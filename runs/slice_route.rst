@@ -107,8 +107,8 @@ routed, after the ECO            +8.6         +20.8        +182.7       +6.7
 
 After the tree the flow reports the worst of both corners, shown here under SS for setup and
 under FF for hold. The tree stage repairs hold to 15 ps and the global route stage to 5 ps.
-Hold took 4,005 buffers at the tree and about 1,700 more at global route. The whole reroute at the
-end of global routing moved the last hold ends at FF by a few ps. The worst ends of every
+Hold took 4,005 buffers at the tree and about 1,700 more at global route. The whole reroute at
+the end of global routing moved the last hold ends at FF by a few ps. The worst ends of every
 round were scan inputs (SI), each fed straight from the previous flop's QN.
 
 The ECO stage extracts the routed slice and runs the router's repair on the routed database
@@ -149,6 +149,13 @@ others:
             fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error:
             fxagg_broadcast.sv:133: Assertion failed in fxagg_tb.dut.u_broadcast: update
             released by a slice that holds none
+    PASS  drc          3 of 3 items passed, 6998 s
+            note: the deck ran on 84 of the die's 420 windows; --seed draws others
+            note: 55836 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  power        3 of 3 items passed, 7268 s
+    FAIL  ir           0 of 2 items passed, 7520 s
+            fail drop/VDD: 1.4966 % (at most 0.5), 10.5 mV at u_credit.u_bank0.u_ram (30.2, 173.328)
+            fail drop/VSS: 1.5437 % (at most 0.5), 10.8 mV at u_credit.u_bank1.u_ram (75.032, 172.944)
 
 Worst slack at sign-off, from its own extraction (ps):
 
@@ -160,6 +167,12 @@ shift       +5,485.3     +21.3        +5,596.2     +16.2        +5,655.6     +8.
 bist        +18.3        +21.3        +129.2       +16.2        +188.6       +8.1
 =========== ============ ============ ============ ============ ============ ============
 
+The static drop is three times the slice's share of 0.5%, and worst at the credit SRAMs. They
+stand at the outer end of the spines, where the M5 straps run at the sparse spine pitch of
+10.8 um, so one or two straps cross each 16.72 um macro and join its M4 rails. A macro grid
+with straps of its own over the credit SRAMs is the fix, at the cost of a new floorplan and
+layout. It stands in the pending list.
+
 The gate-level runs fail at time 0 on the synthesized netlist as on the final one. The top's
 broadcast check that no slice releases an update it does not hold fires on the netlists'
 random and all-ones start, before the bench's reset takes hold, while the same bench passes on
@@ -168,6 +181,12 @@ pending list.
 
 Not checked
 -----------
+
+* The full run had not ended when this record was written. Mutants, the clock, SDC, constraint
+  and exception checks, goals, levels and the record were still running, so no verdict was
+  given and ``runs/signoff.csv`` was not renewed.
+* The specification still gives the spines as 69.8 um wide and the edge strips as 14.8 um; the
+  macro gaps made them 69.55 and 14.56 um.
 
 * The slice's insertion was measured with the top's tree absent. The top must bring ``clk`` to
   the slice pin within 370.4 ps at SS to keep the whole under 650 ps.
