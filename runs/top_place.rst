@@ -89,7 +89,10 @@ the slices lost their enable gates to the fence, 850 um away, and those fences w
 Where it stands
 ---------------
 
-The committed state (run 21) misses by 189.3 ps, TNS -2.5 ns, on 41 endpoints:
+The committed state (run 21) misses by 189.3 ps, TNS -2.5 ns, on 41 endpoints. Run 21 read the
+abstract of the slice as first placed; on the abstract of the slice's present floorplan (with
+the gaps between its macros, slice_route.rst), as CI builds it at commit a655b54, the same
+scripts give -137.1 ps, TNS -4.0 ns. The endpoints of run 21:
 
 ============================================= =========== ===========
 start -> end                                  endpoints   worst (ps)
