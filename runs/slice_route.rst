@@ -182,9 +182,10 @@ pending list.
 Not checked
 -----------
 
-* The full run had not ended when this record was written. Mutants, the clock, SDC, constraint
-  and exception checks, goals, levels and the record were still running, so no verdict was
-  given and ``runs/signoff.csv`` was not renewed.
+* The full run had not ended when this record was written. The clock, SDC, constraint and
+  exception checks, goals, levels and the record were still running, so no verdict was given
+  and ``runs/signoff.csv`` was not renewed. Mutants caught all but the listed survivors, and
+  failed only on a pending row for mutants that the list has since dropped.
 * The specification still gives the spines as 69.8 um wide and the edge strips as 14.8 um; the
   macro gaps made them 69.55 and 14.56 um.
 
