@@ -53,7 +53,7 @@ standard-cell area without macros.
      - slice_route.rst
    * - slice sign-off
      - slice
-     - full sign-off, unfinished
+     - full sign-off, FAIL: gatesim and ir pending
      - +18.3
      - 0
      - +8.1

@@ -132,8 +132,9 @@ Repair buffers, hold included    --           10,094
 Sign-off
 --------
 
-The full run (``make slice-signoff``, every mode at SS, TT and FF) gave these lines, among
-others:
+The full run (``make slice-signoff SLICE_SIGNOFF_FLAGS=--record``, every mode at SS, TT and FF)
+took 2 hours 19 minutes beside other jobs and gave these lines, among others. Its figures are in
+``runs/signoff.csv``.
 
 ::
 
@@ -153,6 +154,10 @@ others:
             note: the deck ran on 84 of the die's 420 windows; --seed draws others
             note: 55836 markers lie in 13 rules that stock blocks break too, and are not judged
     PASS  power        3 of 3 items passed, 7268 s
+    PASS  clocks       15 of 15 items passed, 8354 s
+    PASS  sdc          29 of 29 items passed, 8355 s
+    SIGNOFF FAIL fxagg_slice (not signed off): 24 passed; failed: mutants, gatesim, ir
+    figures: cell_area_um2=13718 power_mw=108.73 setup_slack_ns=0.018333 hold_slack_ns=0.008065
     FAIL  ir           0 of 2 items passed, 7520 s
             fail drop/VDD: 1.4966 % (at most 0.5), 10.5 mV at u_credit.u_bank0.u_ram (30.2, 173.328)
             fail drop/VSS: 1.5437 % (at most 0.5), 10.8 mV at u_credit.u_bank1.u_ram (75.032, 172.944)
@@ -182,10 +187,9 @@ pending list.
 Not checked
 -----------
 
-* The full run had not ended when this record was written. The clock, SDC, constraint and
-  exception checks, goals, levels and the record were still running, so no verdict was given
-  and ``runs/signoff.csv`` was not renewed. Mutants caught all but the listed survivors, and
-  failed only on a pending row for mutants that the list has since dropped.
+* Mutants failed only on a pending row for mutants that the list has since dropped; the
+  mutants themselves met their bars. With the pending list as committed, the run's misses are
+  gatesim and ir, both listed.
 * The specification still gives the spines as 69.8 um wide and the edge strips as 14.8 um; the
   macro gaps made them 69.55 and 14.56 um.
 
