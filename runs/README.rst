@@ -81,7 +81,7 @@ standard-cell area without macros.
      - --
      - --
      - top_congestion_dr12.rst
-   * - top placed
+   * - top placed, first session
      - top
      - placement, repaired
      - -1,412.1
@@ -90,7 +90,37 @@ standard-cell area without macros.
      - not run
      - not run
      - about 6,450 (own cells)
+     - top_place.rst (runs 1 to 4)
+   * - top placed, run 21
+     - top
+     - placement, repaired, normalizer fenced, boundary registers held, scan stitched
+     - -189.3
+     - -2,499
+     - not run
+     - not run
+     - not run
+     - --
+     - top_place.rst (runs 5 to 21)
+   * - top placed in CI
+     - top
+     - as run 21, on the abstract of the slice's present floorplan (commit a655b54)
+     - -137.1
+     - -3,964
+     - not run
+     - not run
+     - not run
+     - --
      - top_place.rst
+   * - top routed trial
+     - top
+     - stock clock tree, global route stopped (did not converge)
+     - -366.8 (after the tree)
+     - --
+     - +0.9
+     - 103,270 tracks over, not converging
+     - not run
+     - --
+     - top_route.rst
    * - gate-level simulation
      - both
      - placement (slice), synthesis (top), four states, zero delay
