@@ -10,54 +10,72 @@ read-modify-write of the credit macros, with forwarding into every credit read. 
 levels: the slice `fxagg_slice` (12 SRAM macros), hardened once and placed eight times, and the top
 `fxagg` (96 macros in all).
 
-![placed slice](doc/images/slice_place.png)
+![routed slice](doc/images/slice_route.png)
 
-The placed slice (208.656 x 199.8 um): four ladder-bank columns with their pins facing two
-spines, the credit macros at each spine's outer (north) end. The placed top is in
-[doc/images/top_place.png](doc/images/top_place.png).
+The routed slice (208.656 x 199.8 um): four ladder-bank columns with their pins facing two
+spines, the credit macros at each spine's outer (north) end. The placed top, with the
+normalizer's fence in the west column, is in [doc/images/top_place.png](doc/images/top_place.png).
 
 ## Targets and measured results
 
-Figures come from the runs of commit 1c45ee9 (the layout rows from `make ci` on a clean checkout of it), on the RTL unless the row says otherwise. The macro and grid checks that CI runs on each placed level came in after it and were run on that same build. Run records
-are in [runs/](runs/README.rst).
+Function rows come from `make ci` on a clean checkout of commit a655b54, layout rows
+name their run record in [runs/](runs/README.rst) and the commit it was run at.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update interval, sustained workload | at most 136 cycles | 131 | bench `test=workload`, both levels |
-| first book after a ladder update | at most 32 cycles | 26 | bench `test=latency` |
-| fill visible to credit reads | at most 6 cycles | 3 | bench `test=latency` |
-| testbench, 11 runs | all pass | 11 of 11 pass at both levels | `make bench`, commit 705b044 |
-| testbench time, all runs | under 40 s | 39.1 s (top), 42.3 s (slice) at a load average of about 12 | `make bench`, commit 705b044 |
-| mutants caught, all modules | at least 26 of 30 | 26 of 30 (top), 26 of 30 (slice) | `make mutants`, commit 705b044 |
-| mutants caught, control logic | at least 14 of 20 | 18 of 20 (top), 18 of 20 (slice) | `make mutants`, commit 705b044 |
-| RTL lines and branches covered | at least 90% each | 98.8% and 97.5% (top), 99.1% and 98.0% (slice), no exclusion | `make coverage`, commit 705b044 |
-| Murphi models of the credit buffer | no error, every entry retires | 12.5 M and 6.3 M states, no error | `make model` |
+| update interval, sustained workload | at most 136 cycles | 132 | bench `test=workload`, both levels, a655b54 |
+| first book after a ladder update | at most 32 cycles | 27 | bench `test=latency`, a655b54 |
+| fill visible to credit reads | at most 6 cycles | 4 | bench `test=latency`, a655b54 |
+| testbench, 11 runs | all pass | 11 of 11 at both levels | `make bench`, a655b54 |
+| testbench time, all runs | under 40 s | 44 s (slice), 45 s (top), machine shared | `make bench`, a655b54 |
+| mutants caught, all modules | at least 26 of 30 | 26 of 30 at each level | `make mutants`, a655b54 |
+| mutants caught, control logic | at least 14 of 20 | 18 of 20 at each level | `make mutants`, a655b54 |
+| RTL lines and branches covered | at least 90% each | 98.8% and 97.5% (top), 99.1% and 98.0% (slice), no exclusion | `make coverage`, a655b54 |
+| Murphi models of the credit buffer | no error, every entry retires | 12,529,030 and 6,265,878 states, no error | `make model`, b7473d8 |
+| equivalence, synthesized and placed netlists | proved at both levels | equivalent, all four proofs | `make eqcheck`, a655b54 |
+| four-state reset, scan shift, BIST on the netlists | all pass | all pass at both levels; all 20 chains of the top shift | `make gatesim`, a655b54 |
 | slice cells at synthesis | planned 72,000, at most 108,000 | 78,995 (W = 4) | runs/slice_size.rst |
-| slice utilization | 63% | 63.2% at placement | runs/slice_place.rst |
-| slice setup slack at placement (SS, 5% OCV, 25 ps) | no worse than about -42 ps | +24.4 ps | runs/slice_place.rst |
-| top setup slack at placement | no worse than about -42 ps | -1412 ps, TNS -502.7 ns | runs/top_place.rst |
-| top static drop at workload power | 1.9% of the supply | 1.62% VDD, 1.65% VSS at an estimated 1.23 W | runs/top_grid_dr8.rst |
-| middle-channel congestion (DR12) | fits in one beat | busiest cut at 59% of free tracks, no edge over capacity | runs/top_congestion_dr12.rst |
-| early sign-off (constraints and taps) | SIGNOFF PARTIAL, no failure | both levels | `make flow-ci` |
-| macros and grid on the placed levels | no illegal macro, no unconnected supply | both levels pass | `make slice-legal top-legal` |
+| slice setup slack at placement (SS, 5% OCV, 25 ps) | no worse than about -42 ps | +25.5 ps | `make ci`, a655b54 |
+| slice routed: setup SS, hold FF (flow extraction) | met | +8.6 ps, +6.7 ps, no router marker | runs/slice_route.rst |
+| slice clock insertion (SS / FF) | 280 ps of the 650 ps | 279.6 / 176.0 ps, spread 27 ps | runs/slice_route.rst |
+| slice utilization | 63% | 63% placed, 65% routed | runs/slice_route.rst |
+| SLVT share | at most 25% of cells | slice 18.8% placed (a655b54), 24.0% routed (runs/slice_route.rst); top 0% (2238f81) | `flow/check_layout.py` |
+| channels between slices | at most 12 um | 12.0 um | `make ci` (top-layout), a655b54 |
+| slice full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (setup +18.3 ps SS, hold +8.1 ps FF, 108.7 mW); ir and gatesim miss, both listed | runs/slice_route.rst, 94323f6 |
+| top setup slack at placement | no worse than about -42 ps | -137.1 ps, TNS -4.0 ns (-189.3 ps, TNS -2.5 ns in run 21 on the older slice abstract) | `make ci`, a655b54; runs/top_place.rst |
+| top scan chains | 20 chains, never mixing clocks | 20 chains, every flop on one, all shift through | `make gatesim-scan`, a655b54 |
+| top clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | stock tree trial: 800 to 1144 ps at the top alone, 344 ps of skew | runs/top_route.rst |
+| middle-channel congestion (DR12) | fits in one beat | busiest cut at 94% of free tracks; the trial's global route did not converge | runs/top_route.rst |
+| top static drop at workload power (DR8) | 1.9% of the supply | 1.62% VDD, 1.65% VSS at an estimated 1.23 W, on the first placement | runs/top_grid_dr8.rst |
+| early sign-off (constraints and taps) | no failure | both levels | `make flow-ci`, a655b54 |
 
 ## Status
 
 The specification, interface manual and design review are in [doc/](doc/spec.rst). The whole
-RTL exists at full size, PROVIDERS_PER_CYCLE = 4, and the testbench passes at both levels
-through the sign-off command. Both levels are synthesized and placed at full size from
-committed scripts in CI.
+RTL exists at full size (PROVIDERS_PER_CYCLE = 4) and passes the testbench at both levels
+through the sign-off command, with the mutant and coverage bars met. Both levels are
+synthesized and placed at full size in CI, with scan chains stitched at both levels, and the
+netlists are proved equal to the RTL and simulated at gate level. The slice is routed to GDS,
+with its hand-off views and a full sign-off run.
 
 Nothing is signed off. Open:
 
-- The top's placed timing misses by 1412 ps, mostly inside the normalizer, whose multipliers the
-  placer spreads across the margins, and on the configuration paths across the die
-  (runs/top_place.rst). The top has no scan chains yet.
-- The testbench's 11 runs take 37 to 43 s of simulation together while the machine is shared,
-  around the 40 s aimed at. Half of it is the workload run's 8,192 credit loads, which every entry
-  enabled needs, and a fifth the two full BIST marches.
-- Not started: clock trees, routing, GDS, full sign-off, flat timing, peak power, IR at both
-  levels, gate-level simulation and RTL freeze.
+- The slice's full sign-off misses two checks. Its static drop is 1.50% (VDD) and 1.54% (VSS)
+  against its share of 0.5%, worst at the credit SRAMs, which the sparse straps over the spines
+  feed. Its gate-level runs fail because a check of the broadcast in the top's RTL fires on the
+  random start before the bench's reset reaches it.
+- The top's placed timing misses by 137 ps (189 ps on the older slice abstract): the book chains' ready, the fill
+  port's skid and the configuration unit's rate read (runs/top_place.rst). Each needs a change in
+  the RTL or the floorplan.
+- The top's clock tree: the planned trunk and H-tree from the northwest corner with boundary
+  registers on matched taps (DR9) is not built; the stock tree missed both bounds.
+- The top does not route: its first global route did not converge, and the middle channel is
+  near full (DR12 open again; the two-beat broadcast is not adopted).
+- The top's GDS, full sign-off, flat timing on the final layouts, the peak-power record and the
+  static IR at 1.25 times that power on both levels have not run. `make signoff` holds the
+  steps; it stops at the top's routing today.
+- The testbench's 11 runs take 44 to 45 s together on the shared machine, over the 40 s aimed at.
+- RTL freeze is not declared: the top's remaining timing misses call for RTL changes.
 
 Every miss that the checks see stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -65,7 +83,8 @@ Every miss that the checks see stands in [signoff/pending](signoff/pending) with
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and cases, the testbench at both levels, the mutants and the line and branch coverage through the sign-off command, both levels synthesized and placed at full size, early sign-off, macro and grid checks of each placed level, and the floorplan and slack checks |
+| `make ci` | the test command: model tests and cases, the testbench, mutants and coverage at both levels through the sign-off command, both levels synthesized and placed at full size with their floorplan, slack, macro, grid, SLVT and channel checks and early sign-off, equivalence of both levels' netlists, and the gate-level simulations |
+| `make signoff` | both levels to GDS, the full sign-off of each, and the project's own checks on the final netlists (equivalence, gate-level runs, SLVT, channels, flat timing) |
 | `make model` | the Murphi models of the credit buffer (installs the `rumur` package; outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
 
