@@ -298,7 +298,7 @@ core at 63% utilization                40,790
 core, 206.5 x 197.64 um                40,813
 ====================================== ===========
 
-The die is 208.656 by 199.8 um, with about 1.08 um between core and die on each side. The four bank columns take 66.9 um of the width and the two spines 69.8 um each. The columns are 168 um tall, so a strip of rows about 14.8 um high runs along the inner and the outer edge. Clock tree and hold repair will add cells, so the final utilization will lie a few points above 63%.
+The die is 208.656 by 199.8 um, with about 1.08 um between core and die on each side. The four bank columns take 66.9 um of the width and the two spines 69.55 um each. The two middle columns stand 0.48 um apart, as do the two macros of each column, because the macros' M4 pins and obstructions reach their outlines and abutting macros broke the M4 spacing at the seams. The columns are 168.48 um tall, so a strip of rows about 14.56 um high runs along the inner and the outer edge. Clock tree and hold repair add cells, and the routed slice stands at 65%.
 
 Die
 ---
