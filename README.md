@@ -31,7 +31,7 @@ name their run record in [runs/](runs/README.rst) and the commit it was run at.
 | mutants caught, all modules | at least 26 of 30 | 26 of 30 at each level | `make mutants`, a655b54 |
 | mutants caught, control logic | at least 14 of 20 | 18 of 20 at each level | `make mutants`, a655b54 |
 | RTL lines and branches covered | at least 90% each | 98.8% and 97.5% (top), 99.1% and 98.0% (slice), no exclusion | `make coverage`, a655b54 |
-| Murphi models of the credit buffer | no error, every entry retires | 12,529,030 and 6,265,878 states, no error | `make model`, b7473d8 |
+| Murphi models of the credit buffer | no error, every entry retires | 12,529,030 and 6,265,878 states, no error | `make model`, a655b54 |
 | equivalence, synthesized and placed netlists | proved at both levels | equivalent, all four proofs | `make eqcheck`, a655b54 |
 | four-state reset, scan shift, BIST on the netlists | all pass | all pass at both levels; all 20 chains of the top shift | `make gatesim`, a655b54 |
 | slice cells at synthesis | planned 72,000, at most 108,000 | 78,995 (W = 4) | runs/slice_size.rst |
