@@ -1,3 +1,8 @@
+# registers' taps delayed to the slices' insertion first, on the same estimates as the repair
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M6
+source $::env(TOP_CLOCK_BALANCE_TCL)
+
 # The constraints hold scan_en by case analysis, so repair passes its buffer tree by, while
 # sign-off holds its slews to the limits all the same. It is repaired with the case analysis
 # lifted, keeping a fifth of each limit for the routes; the SDC read below sets it again.

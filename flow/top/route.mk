@@ -10,6 +10,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FXAGG_SLICE_VIEWS)/fxagg_slice_fa
 # The stock repair after the tree is skipped; cts_repair.tcl repairs once the port budgets count
 # from the built tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_TREE_TCL = $(FXAGG_ROOT)/flow/top/clock_tree.tcl
+export TOP_CLOCK_BALANCE_TCL = $(FXAGG_ROOT)/flow/top/clock_balance.tcl
+export TOP_SLICE_CLOCK_REPORT = $(FXAGG_SLICE_VIEWS)/clock_slow.rpt
 export CTS_REPAIR_TCL = $(FXAGG_ROOT)/flow/top/cts_repair.tcl
 export TOP_FUNC_SDC = $(FXAGG_ROOT)/flow/constraints/fxagg_func.sdc
 export HOLD_SLACK_MARGIN = 15

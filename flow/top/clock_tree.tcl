@@ -1,0 +1,294 @@
+# Top clock tree, built before the tree builder runs (DR9). The clock pin at the northwest corner
+# feeds two trees of LVT buffers: a trunk along the north margin and down between the middle
+# columns to an H in the middle channel, whose four ends drive the clock pins of the two slices
+# of each column; and a distribution to region taps for the top's own registers. The tree
+# builder then builds a tree below each region tap only, and clock_balance.tcl delays each tap
+# until its registers are clocked as late as the registers inside the slices.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+# sinks of the port net: slice clock pins and the top's registers and clock gates
+set slice_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] eq "fxagg_slice"} {
+    lappend slice_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $slice_pins] != 8} {
+  error "clock tree: [llength $slice_pins] slice clock pins on clk, expected 8"
+}
+foreach iterm [concat $slice_pins $register_pins] {
+  $iterm disconnect
+}
+
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "clock tree: no cell $master"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# the columns' clock pins, from the slices
+set columns {}
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] found x y
+  lappend columns [expr {$x / double($dbu)}]
+}
+set columns [lsort -unique -real [lmap x $columns {format %.3f $x}]]
+if {[llength $columns] != 4} {
+  error "clock tree: slice clock pins in [llength $columns] columns, expected 4"
+}
+
+# rows of the margins and the channel, from the slices' outlines
+set die [$block getDieArea]
+set south_top 0
+set south_bottom [$die yMax]
+set north_bottom [$die yMax]
+set north_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fxagg_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < [$die yMax] / 2} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+}
+set channel_y [expr {($south_top + $north_bottom) / 2.0 / $dbu}]
+set north_y [expr {($north_top + [$die yMax]) / 2.0 / $dbu}]
+set south_y [expr {$south_bottom / 2.0 / $dbu}]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set west_x 5.0
+set east_x [expr {$die_width - 12.0}]
+set middle_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set west_h [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+set east_h [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+
+# A line of buffers along waypoints, one at least every 100 um, since a longer run of M6 or M7
+# at the minimum width slews past 150 ps at the slow corner. Returns the last buffer's net.
+proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
+  upvar 1 line_nets line_nets
+  set net $input_net
+  set index 0
+  lassign [lindex $points 0] x y
+  foreach point [lrange $points 1 end] {
+    lassign $point next_x next_y
+    set length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set steps [expr {max(1, int(ceil($length / $::clock_step)))}]
+    if {[string match INV* $master] && $steps % 2} {
+      incr steps
+    }
+    for {set step 1} {$step <= $steps} {incr step} {
+      set buffer_x [expr {$x + ($next_x - $x) * $step / double($steps)}]
+      set buffer_y [expr {$y + ($next_y - $y) * $step / double($steps)}]
+      set net [clock_buffer ${name}_[incr index] $master $buffer_x $buffer_y $net]
+      lappend line_nets $net
+    }
+    set x $next_x
+    set y $next_y
+  }
+  return $net
+}
+
+set ::clock_step 100.0
+set line_nets {}
+set root [clock_buffer clk_root BUFx24_ASAP7_75t_L 4.0 [expr {$die_height - 8.0}] $clock_net]
+lappend line_nets $root
+
+# slice trunk: down the west column, east along the channel to the middle, and an H in the
+# channel whose ends drive the two slices of each column
+set trunk [clock_line clk_trunk $root [list [list 4.0 [expr {$die_height - 8.0}]] \
+  [list $west_x $channel_y] [list $middle_x $channel_y]]]
+set column_nets {}
+foreach side {west east} h [list $west_h $east_h] pair {{0 1} {2 3}} {
+  set half [clock_line clk_trunk_$side $trunk [list [list $middle_x $channel_y] [list $h $channel_y]]]
+  foreach index $pair {
+    set x [lindex $columns $index]
+    lappend column_nets [clock_line clk_column_$index $half [list [list $h $channel_y] [list $x $channel_y]] \
+      BUFx12f_ASAP7_75t_L]
+  }
+}
+foreach iterm $slice_pins {
+  lassign [$iterm getAvgXY] found x y
+  set index [lsearch -real $columns [format %.3f [expr {$x / double($dbu)}]]]
+  $iterm connect [lindex $column_nets $index]
+}
+
+# register distribution: down the west column and along the south margin, along the north
+# margin and down the east column, and along the channel, with a tap for each region of
+# registers
+set taps {}
+proc clock_tap {name x y feeder} {
+  upvar 1 taps taps
+  set net [clock_buffer clk_tap_$name BUFx12f_ASAP7_75t_L $x $y $feeder]
+  lappend taps [list $net $x $y]
+}
+set top_y [expr {$die_height - 12.0}]
+set x 8.0
+set y $top_y
+set feed $root
+foreach index {0 1 2} fraction {0.65 0.42 0.2} {
+  set next_y [expr {$die_height * $fraction}]
+  set feed [clock_line clk_feed_west_$index $feed [list [list $x $y] [list $west_x $next_y]]]
+  clock_tap west_$index $west_x $next_y $feed
+  set x $west_x
+  set y $next_y
+}
+foreach index {0 1 2 3} {
+  set next_x [lindex $columns $index]
+  set feed [clock_line clk_feed_south_$index $feed [list [list $x $y] [list $x $south_y] [list $next_x $south_y]]]
+  clock_tap south_$index $next_x $south_y $feed
+  set x $next_x
+  set y $south_y
+}
+set x 8.0
+set y $top_y
+set feed $root
+foreach index {0 1 2 3} {
+  set next_x [lindex $columns $index]
+  set feed [clock_line clk_feed_north_$index $feed [list [list $x $y] [list $x $north_y] [list $next_x $north_y]]]
+  clock_tap north_$index $next_x $north_y $feed
+  set x $next_x
+  set y $north_y
+}
+set feed [clock_line clk_feed_east $feed [list [list $x $y] [list $east_x $y] [list $east_x [expr {$die_height * 0.72}]]]]
+clock_tap east_0 $east_x [expr {$die_height * 0.72}] $feed
+set feed [clock_line clk_feed_east_low $feed [list [list $east_x [expr {$die_height * 0.72}]] [list $east_x [expr {$die_height * 0.25}]]]]
+clock_tap east_1 $east_x [expr {$die_height * 0.25}] $feed
+set points [list [list 8.0 $top_y] [list $west_x $channel_y]]
+set feed $root
+foreach index {0 1 2 3} {
+  set next_x [lindex $columns $index]
+  lappend points [list $next_x $channel_y]
+  set feed [clock_line clk_feed_channel_$index $feed $points]
+  clock_tap channel_$index $next_x $channel_y $feed
+  set points [list [list $next_x $channel_y]]
+}
+
+# each register goes to the nearest tap
+proc nearest_tap {x y} {
+  upvar 1 taps taps
+  set best ""
+  set best_distance 1e9
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc iterm_position {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# A clock gate whose registers lie in several regions is cloned, one copy beside each region's
+# registers on that region's tap, because synthesis gives one gate to an enable however far
+# its registers spread, and a gate's tree can't be balanced against the taps' own.
+set clones 0
+foreach iterm $register_pins {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect [nearest_tap {*}[iterm_position $iterm]]
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach sink [$gated getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    dict lappend groups [nearest_tap {*}[iterm_position $sink]] $sink
+  }
+  set largest ""
+  dict for {tap sinks} $groups {
+    if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
+      set largest $tap
+    }
+  }
+  if {$largest eq ""} {
+    $iterm connect [nearest_tap {*}[iterm_position $iterm]]
+    continue
+  }
+  $iterm connect $largest
+  dict for {tap sinks} $groups {
+    if {$tap eq $largest} {
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_[incr clones]]
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect $tap
+    set net [odb::dbNet_create $block [$clone getName]]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign [iterm_position $sink] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $sink disconnect
+      $sink connect $net
+    }
+    $clone setLocation [expr {round($sum_x / [llength $sinks] * $dbu)}] [expr {round($sum_y / [llength $sinks] * $dbu)}]
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "clock tree: $clones clock gates cloned into the regions of their registers"
+
+# trunk and feeders at double spacing on the upper layers
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.024 M6:M7 0.032}
+foreach net $line_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set ::clock_trunk_nets [lmap net $line_nets {$net getName}]
+set ::clock_tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
+
+# the tree builder serves the taps, the nets behind their clock gates and hclk, and leaves the
+# trunk and feeders as they are
+set queue [lmap tap $taps {lindex $tap 0}]
+lappend queue [[$block findBTerm hclk] getNet]
+set ::clock_cts_nets {}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  set net [lindex $queue $index]
+  lappend ::clock_cts_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+}
+global_connect
+puts [format "clock tree: %d slice pins on 4 column nets, %d registers on %d taps, %d trunk and feeder nets" \
+  [llength $slice_pins] [llength $register_pins] [llength $taps] [llength $::clock_trunk_nets]]
