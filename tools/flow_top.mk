@@ -103,12 +103,13 @@ TOP_ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_ROUTE_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth.v SDC_FILE=$(abspath $(TOP_SDC)) \
+  PRE_CTS_TCL=$(CURDIR)/tools/hooks/top_pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/tools/hooks/top_post_cts.tcl \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/top_pre_global_route.tcl \
   ADDITIONAL_GDS=$(SLICE_GDS)
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib,$(TOP_ROUTE_CORES))
+	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl tools/hooks/top_pre_cts.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib $(FXAGG_SLICE_VIEWS)/clock_slow.rpt,$(TOP_ROUTE_CORES))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
