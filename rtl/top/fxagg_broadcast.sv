@@ -52,58 +52,93 @@ module fxagg_broadcast
     end
   end
 
-  // Trunk, the same two stages to every slice. The branch stage is kept apart for each column,
-  // so that it can sit in the middle channel between the column's two slices; the trunk feeds
-  // the four branch copies over one bus along the channel, which a middle stage per half of the
-  // die had doubled where the halves' buses ran side by side.
-  logic                    trunk_valid;
-  logic [NORM_W-1:0]       trunk_data;
+  // Trunk in two beats, low half first. The trunk register drives the channel wires with no
+  // logic after it, so the half is chosen at its input, and the high half waits beside it in the
+  // west column. Each column's branch register sits in the middle channel and loads one half a beat.
+  localparam int BEAT_W = NORM_W / 2;
+
+  logic                    trunk_low;
+  logic                    trunk_high;
+  logic [BEAT_W-1:0]       trunk_data;
+  logic [BEAT_W-1:0]       hold_data;
   logic [SLICES-1:0]       branch_valid;
   logic                    branch_any;
   logic                    trunk_clk;
-  logic [COLUMNS-1:0]      branch_clk;
+  logic                    hold_clk;
+  logic [COLUMNS-1:0]      branch_low_clk;
+  logic [COLUMNS-1:0]      branch_high_clk;
+  logic [COLUMNS-1:0][BEAT_W-1:0] branch_low;
+  logic [COLUMNS-1:0][BEAT_W-1:0] branch_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trunk_valid <= 1'b0;
+      trunk_low <= 1'b0;
+      trunk_high <= 1'b0;
       branch_valid <= '0;
       branch_any <= 1'b0;
     end else begin
-      trunk_valid <= send;
-      branch_valid <= {SLICES{trunk_valid}};
-      branch_any <= trunk_valid;
+      trunk_low <= send;
+      trunk_high <= trunk_low;
+      branch_valid <= {SLICES{trunk_high}};
+      branch_any <= trunk_high;
     end
+  end
+
+  // trunk and hold, west column
+  fxagg_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= in_data[NORM_W-1:BEAT_W];
   end
 
   fxagg_clock_gate u_trunk_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (send || trunk_low),
     .test_enable (scan_en),
     .gated_clk   (trunk_clk)
   );
 
   always_ff @(posedge trunk_clk) begin
-    trunk_data <= in_data;
+    trunk_data <= trunk_low ? hold_data : in_data[BEAT_W-1:0];
   end
 
+  // branch halves, middle channel
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    fxagg_clock_gate u_branch_gate (
+    fxagg_clock_gate u_branch_low_gate (
       .clk         (clk),
-      .enable      (trunk_valid),
+      .enable      (trunk_low),
       .test_enable (scan_en),
-      .gated_clk   (branch_clk[c])
+      .gated_clk   (branch_low_clk[c])
     );
 
-    always_ff @(posedge branch_clk[c]) begin
-      upd_data[c] <= trunk_data;
+    fxagg_clock_gate u_branch_high_gate (
+      .clk         (clk),
+      .enable      (trunk_high),
+      .test_enable (scan_en),
+      .gated_clk   (branch_high_clk[c])
+    );
+
+    always_ff @(posedge branch_low_clk[c]) begin
+      branch_low[c] <= trunk_data;
     end
+
+    always_ff @(posedge branch_high_clk[c]) begin
+      branch_high[c] <= trunk_data;
+    end
+
+    assign upd_data[c] = {branch_high[c], branch_low[c]};
   end
 
   assign upd_valid = branch_valid;
 
   // the branch registers sit in the middle channel, so the flag that the empty check reads is a
   // copy of theirs kept here
-  assign empty = !trunk_valid && !branch_any && busy == '0;
+  assign empty = !trunk_low && !trunk_high && !branch_any && busy == '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) branch_any == (branch_valid != '0))
     else $error("broadcast branch flag apart from its registers");
@@ -113,5 +148,13 @@ module fxagg_broadcast
 
   assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
     else $error("update released by a slice that holds none");
+
+  // Ready stays low from a send until every slice has released that update, which it can do only
+  // after both beats, so the busy flags alone keep the hold register from being overwritten.
+  assert property (@(posedge clk) disable iff (!rst_n) !(send && trunk_low))
+    else $error("update sent before the high half of the one before left the hold register");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(trunk_low || trunk_high || branch_any) || busy == '1)
+    else $error("update released by a slice before both beats reached it");
 
 endmodule
