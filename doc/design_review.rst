@@ -82,10 +82,10 @@ The plan was reviewed before design work, and every finding below was shown with
      - passes on the RTL at both levels
    * - DR12
      - risk
-     - The M7 power vias in the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires.
-     - Judged at the top's first global route. If it overflows there, the broadcast goes to two beats of 136 bits, at one cycle of first-book latency.
-     - runs/top_congestion_dr12.rst (global route at the first placement)
-     - run on the slice abstract: 215 edges over the 25% reserve and none short of a real track, busiest cut of the middle channel at 59% of its free tracks, so one beat stays. Open again: with a branch register per column held beside the slice pins the busiest cut is at 91 to 94% of its free tracks, and the first routed trial's global route did not converge (runs/top_route.rst); the two-beat broadcast is not adopted yet
+     - The M7 power vias in the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires. With a branch register for each column held beside the slice pins, the global route of the placed top overflowed in the channel. Its busiest cut carried 618 nets on 654 free tracks of M2, M4 and M6 (94%, or 126% of the 75% that routing may fill).
+     - The broadcast goes in two beats over a 136-bit trunk, at one cycle of first-book latency. The high half waits beside the trunk register in the west column, and each column's branch register is loaded one half a beat.
+     - the top's global route, runs/top_congestion_dr12.rst
+     - open: the RTL sends two beats and passes the bench at both levels, and the global route is to be rerun on its netlist
    * - R2-1
      - serious
      - Every level above about 1.05 million USD (2^20) was dropped for every taker, because its 20-bit notional saturated to all ones, which the screen treats as unpriced.

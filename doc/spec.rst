@@ -39,7 +39,7 @@ Levels arrive best first. The block does not check the order within a ladder.
 Normalized update
 -----------------
 
-The top adds a 20-bit notional code to every level and broadcasts 272 bits to the slices.
+The top adds a 20-bit notional code to every level and broadcasts 272 bits to the slices, in two beats of 136 bits that the top joins again in front of the slice port.
 
 =============== ======== ===========================================
 bits            field    meaning
@@ -183,7 +183,7 @@ unit                   function
 ====================== ==========================================================
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
-broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in two stages: the trunk register and a register for each column of two slices, and tracking of each slice's update register
+broadcast              272-bit update sent along the middle channel in two beats of 136 bits, low half first, to all eight slices with equal latency. The 136-bit trunk register and a hold register for the high half stand in the west column, and a 272-bit register for each column of two slices, loaded one half a beat, stands in the channel. The unit also tracks each slice's update register
 fill router            port register of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
@@ -192,7 +192,7 @@ book egress            port registers and skid buffers of ``bk0`` (north row) an
 reset control          core reset synchronizer, registered reset distribution with equal latency to the slices, memory-clear sequencing
 ====================== ==========================================================
 
-Slices are not in lockstep, because each book port can hold its own row. The top sends an update only when the update registers of all eight slices are free, and sends it to all eight on the same edge. A fill is sent to slice ``taker[7:5]`` only while the top holds a fill credit for that slice. Each slice returns a credit (``fil_credit``) when a fill slot frees.
+Slices are not in lockstep, because each book port can hold its own row. The top sends an update only when the update registers of all eight slices are free, and sends it to all eight on the same edge. A slice can release its update register only after it has taken both beats, so the next update never overwrites a high half that is still waiting in the hold register. A fill is sent to slice ``taker[7:5]`` only while the top holds a fill credit for that slice. Each slice returns a credit (``fil_credit``) when a fill slot frees.
 
 Performance budgets
 ===================
@@ -212,20 +212,20 @@ stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
 normalizer                                    5      6
-broadcast trunk, slice input register         2      8
-first credit and ladder read issued           1      9
-the other seven provider reads                7      16
-macro, output register, credit forwarding     3      19
-screen                                        1      20
-sort of each provider's levels                1      21
-tournament                                    2      23
-running merge                                 1      24
-book FIFO                                     1      25
-row chain, egress register                    2      27
-total                                         27
+broadcast trunk in two beats, slice input     3      9
+first credit and ladder read issued           1      10
+the other seven provider reads                7      17
+macro, output register, credit forwarding     3      20
+screen                                        1      21
+sort of each provider's levels                1      22
+tournament                                    2      24
+running merge                                 1      25
+book FIFO                                     1      26
+row chain, egress register                    2      28
+total                                         28
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 5 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 34 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -330,7 +330,7 @@ south margin         24 um fill and configuration bus of the south row, south bo
 east column          26 um book egress, ``bk0`` pins on the north half, ``bk1`` pins on the south half
 ==================== ===== =======================================================
 
-The slices route on M1 to M6, and the top uses M7 as well. M8 and M9 carry power only. Top signals run on the horizontal layers M2, M4 and M6 only in the channels and margins, and cross the slices vertically on M7. The broadcast takes most of the M4 and M6 tracks of the middle channel, so the fill, configuration and book buses run in the margins. With the power vias in place the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires. This is judged at the first global route of the top. If that route overflows there, the broadcast is sent in two beats of 136 bits, at a cost of one cycle of first-book latency.
+The slices route on M1 to M6, and the top uses M7 as well. M8 and M9 carry power only. Top signals run on the horizontal layers M2, M4 and M6 only in the channels and margins, and cross the slices vertically on M7. The broadcast takes most of the M4 and M6 tracks of the middle channel, so the fill, configuration and book buses run in the margins. The broadcast is sent in two beats of 136 bits, at a cost of one cycle of first-book latency, because a single beat of 272 bits overflowed this channel. In the global route of the placed top, with a branch register for each column held beside the slice pins, the busiest cut of the channel carried 618 nets on 654 free tracks of M2, M4 and M6. That is 94% of the free tracks and 126% of the 75% that routing may fill. Two beats halve the trunk's wires along the channel, which a new global route of the top is to confirm.
 
 Slice floorplan
 ---------------
