@@ -23,14 +23,15 @@ module fxagg_fill_router
   localparam int PORT_W = CREDIT_W + 5 + 8;
   localparam int CREDIT_COUNT_W = $clog2(FILL_SLOTS + 1);
 
-  // port register and skid entry
+  // port register and queue
   logic              head_valid;
   logic              head_ready;
   logic [PORT_W-1:0] head_data;
   logic              port_empty;
 
-  fxagg_skid #(
-    .WIDTH (PORT_W)
+  fxagg_input_queue #(
+    .WIDTH (PORT_W),
+    .DEPTH (3)
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
