@@ -28,6 +28,8 @@ module fxagg_normalizer
   localparam int PART_W = PART_SIZE_W + RATE_W;
   localparam int PRODUCT_W = SIZE_W + RATE_W;
   localparam int SHIFTS = PRODUCT_W - 31;
+  localparam int LOW_W = PRODUCT_W / 2;
+  localparam int HIGH_W = PRODUCT_W - LOW_W;
 
   // rate table
   logic [PAIRS-1:0][RATE_W-1:0] rate;
@@ -56,6 +58,7 @@ module fxagg_normalizer
   logic select_valid;
   logic multiply_valid;
   logic compress_valid;
+  logic add_valid;
   logic sum_valid;
 
   assign advance = !out_valid || out_ready;
@@ -66,18 +69,20 @@ module fxagg_normalizer
       select_valid <= 1'b0;
       multiply_valid <= 1'b0;
       compress_valid <= 1'b0;
+      add_valid <= 1'b0;
       sum_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (advance) begin
       select_valid <= in_valid;
       multiply_valid <= select_valid;
       compress_valid <= multiply_valid;
-      sum_valid <= compress_valid;
+      add_valid <= compress_valid;
+      sum_valid <= add_valid;
       out_valid <= sum_valid;
     end
   end
 
-  assign empty = !select_valid && !multiply_valid && !compress_valid && !sum_valid && !out_valid;
+  assign empty = !select_valid && !multiply_valid && !compress_valid && !add_valid && !sum_valid && !out_valid;
 
   // stage 1, rate lookup
   logic                                      select_clk;
@@ -209,7 +214,46 @@ module fxagg_normalizer
     compress_carry <= total_carry;
   end
 
-  // stage 4, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
+  // stage 4, carry-select addition of the two words: the low half once, the high half with a
+  // carry in of 0 and of 1
+  logic                                      add_clk;
+  logic [HEADER_W-1:0]                       add_header;
+  logic                                      add_rate_ok;
+  logic [LEVELS-1:0][PRICE_W-1:0]            add_price;
+  logic [LEVELS-1:0][SIZE_W-1:0]             add_size;
+  logic [LEVELS-1:0][LOW_W:0]                add_low;
+  logic [LEVELS-1:0][HIGH_W-1:0]             add_high;
+  logic [LEVELS-1:0][HIGH_W-1:0]             add_high_carry;
+  logic [LEVELS-1:0][LOW_W:0]                low;
+  logic [LEVELS-1:0][HIGH_W-1:0]             high;
+  logic [LEVELS-1:0][HIGH_W-1:0]             high_carry;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      low[i] = (LOW_W+1)'(compress_sum[i][LOW_W-1:0]) + (LOW_W+1)'(compress_carry[i][LOW_W-1:0]);
+      high[i] = compress_sum[i][PRODUCT_W-1:LOW_W] + compress_carry[i][PRODUCT_W-1:LOW_W];
+      high_carry[i] = compress_sum[i][PRODUCT_W-1:LOW_W] + compress_carry[i][PRODUCT_W-1:LOW_W] + HIGH_W'(1);
+    end
+  end
+
+  fxagg_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (advance && compress_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_header <= compress_header;
+    add_rate_ok <= compress_rate_ok;
+    add_price <= compress_price;
+    add_size <= compress_size;
+    add_low <= low;
+    add_high <= high;
+    add_high_carry <= high_carry;
+  end
+
+  // stage 5, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
   // taken straight from p because ceil(ceil(p / 2^16) / 2^e) = ceil(p / 2^(16+e)). The notional
   // never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
   logic                                      sum_clk;
@@ -224,7 +268,7 @@ module fxagg_normalizer
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      product[i] = compress_sum[i] + compress_carry[i];
+      product[i] = {add_low[i][LOW_W] ? add_high_carry[i] : add_high[i], add_low[i][LOW_W-1:0]};
       lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
       for (int k = 1; k < SHIFTS; k++) begin
         lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
@@ -234,21 +278,21 @@ module fxagg_normalizer
 
   fxagg_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (advance && compress_valid),
+    .enable      (advance && add_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_header <= compress_header;
-    sum_rate_ok <= compress_rate_ok;
-    sum_price <= compress_price;
-    sum_size <= compress_size;
+    sum_header <= add_header;
+    sum_rate_ok <= add_rate_ok;
+    sum_price <= add_price;
+    sum_size <= add_size;
     sum_product <= product;
     sum_lead <= lead;
   end
 
-  // stage 5, notional code from the selected mantissa, plus one if any lower bit is set
+  // stage 6, notional code from the selected mantissa, plus one if any lower bit is set
   logic                                      code_clk;
   logic [LEVELS-1:0][NOTIONAL_W-1:0]         code;
   logic [LEVELS-1:0][3:0]                    shift;
