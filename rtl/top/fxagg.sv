@@ -123,6 +123,7 @@ module fxagg
   logic                  rate_write;
   logic [3:0]            rate_index;
   logic [RATE_W-1:0]     rate_wdata;
+  logic                  rate_fetch;
   logic                  rate_rvalid;
   logic [RATE_W-1:0]     rate_rdata;
 
@@ -153,6 +154,7 @@ module fxagg
     .rate_write  (rate_write),
     .rate_index  (rate_index),
     .rate_wdata  (rate_wdata),
+    .rate_fetch  (rate_fetch),
     .rate_rvalid (rate_rvalid),
     .rate_rdata  (rate_rdata),
     .empty       (norm_empty)
@@ -292,6 +294,7 @@ module fxagg
     .rate_write  (rate_write),
     .rate_index  (rate_index),
     .rate_wdata  (rate_wdata),
+    .rate_fetch  (rate_fetch),
     .rate_rvalid (rate_rvalid),
     .rate_rdata  (rate_rdata),
     .cfg_valid   (cfg_valid),

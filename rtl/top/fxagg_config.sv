@@ -27,6 +27,7 @@ module fxagg_config
   output logic                       rate_write,
   output logic [3:0]                 rate_index,
   output logic [RATE_W-1:0]          rate_wdata,
+  output logic                       rate_fetch,
   input  logic                       rate_rvalid,
   input  logic [RATE_W-1:0]          rate_rdata,
 
@@ -111,6 +112,7 @@ module fxagg_config
   typedef enum logic [2:0] {
     IDLE,
     PREPARE,
+    FETCH,
     EXECUTE,
     WAIT_SLICE,
     ANSWER
@@ -125,18 +127,26 @@ module fxagg_config
   logic [(1<<TIER_W)-1:0][MARKUP_W-1:0] markup;
 
   // read sources, each selected where it lies and registered before the answer is chosen,
-  // because the rate table, the markups and the fail flags are spread over the west column
+  // because the rate table, the markups and the fail flags are spread over the west column. The
+  // rate is registered at the table in PREPARE and taken from there in FETCH.
   logic [11:0]                   fail_read;
   logic                          rate_read_valid;
   logic [RATE_W-1:0]             rate_read;
   logic [MARKUP_W-1:0]           markup_read;
 
+  assign rate_fetch = state == PREPARE;
+
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       fail_read <= fail[index[2:0]];
+      markup_read <= markup[index[TIER_W-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FETCH) begin
       rate_read_valid <= rate_rvalid;
       rate_read <= rate_rdata;
-      markup_read <= markup[index[TIER_W-1:0]];
     end
   end
   logic                          needs_slice;
@@ -199,6 +209,9 @@ module fxagg_config
           end
         end
         PREPARE: begin
+          state <= FETCH;
+        end
+        FETCH: begin
           state <= EXECUTE;
         end
         EXECUTE: begin
@@ -341,7 +354,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
 
   always_comb begin
     all_failed = 1'b1;
@@ -433,6 +446,9 @@ module fxagg_config
 
   assert property (@(posedge clk) disable iff (!rst_n) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
     else $error("configuration bus flags apart from its stages");
+
+  assert property (@(posedge clk) disable iff (!rst_n) state == FETCH |-> $past(state == PREPARE) && $stable(index))
+    else $error("rate read register taken apart from its index");
   assign bist_check = check_far;
 
   always_ff @(posedge clk) begin

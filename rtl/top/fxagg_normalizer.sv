@@ -17,6 +17,7 @@ module fxagg_normalizer
   input  logic                rate_write,
   input  logic [3:0]          rate_index,
   input  logic [RATE_W-1:0]   rate_wdata,
+  input  logic                rate_fetch,
   output logic                rate_rvalid,
   output logic [RATE_W-1:0]   rate_rdata,
 
@@ -49,9 +50,22 @@ module fxagg_normalizer
     end
   end
 
-  // a cleared rate reads as zero, never as an old value
-  assign rate_rvalid = rate_valid[rate_index];
-  assign rate_rdata = rate_rvalid ? rate[rate_index] : '0;
+  // The read register sits here beside the table and the configuration takes it a cycle later,
+  // so that the table's multiplexer and the wire to the configuration unit are timed apart. A
+  // cleared rate reads as zero, never as an old value.
+  logic fetch_clk;
+
+  fxagg_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (rate_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    rate_rvalid <= rate_valid[rate_index];
+    rate_rdata <= rate_valid[rate_index] ? rate[rate_index] : '0;
+  end
 
   // pipeline control
   logic advance;
