@@ -276,6 +276,7 @@ module fxagg
   fxagg_config u_config (
     .clk         (clk),
     .rst_n       (core_rst_n[RESET_CONFIG]),
+    .far_rst_n   (slice_rst_n),
     .req         (req),
     .req_kind    (req_kind),
     .req_index   (req_index),

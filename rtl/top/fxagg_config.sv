@@ -3,6 +3,8 @@ module fxagg_config
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  // the slices' own reset copies, for the registers held beside each slice
+  input  logic [SLICES-1:0]          far_rst_n,
 
   // request from the bus bridge, held while req is up
   input  logic                       req,
@@ -432,13 +434,15 @@ module fxagg_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_far <= '0;
-      check_far <= '0;
-    end else begin
-      start_far <= {SLICES{start_near}};
-      check_far <= {SLICES{check_near}};
+  for (genvar s = 0; s < SLICES; s++) begin : g_start
+    always_ff @(posedge clk) begin
+      if (!far_rst_n[s]) begin
+        start_far[s] <= 1'b0;
+        check_far[s] <= 1'b0;
+      end else begin
+        start_far[s] <= start_near;
+        check_far[s] <= check_near;
+      end
     end
   end
 
@@ -446,6 +450,9 @@ module fxagg_config
 
   assert property (@(posedge clk) disable iff (!rst_n) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
     else $error("configuration bus flags apart from its stages");
+
+  assert property (@(posedge clk) disable iff (!rst_n) far_rst_n == {SLICES{rst_n}})
+    else $error("slice reset copies apart from the configuration's");
 
   assert property (@(posedge clk) disable iff (!rst_n) state == FETCH |-> $past(state == PREPARE) && $stable(index))
     else $error("rate read register taken apart from its index");
