@@ -184,7 +184,7 @@ unit                   function
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
 broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in two stages: the trunk register and a register for each column of two slices, and tracking of each slice's update register
-fill router            port register of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
+fill router            port register and three-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
 book chains (2)        one per row, round robin over the four book FIFOs of the row
@@ -211,21 +211,21 @@ The count runs from the edge on which the update is accepted at the ladder port 
 stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
-normalizer                                    5      6
-broadcast trunk, slice input register         2      8
-first credit and ladder read issued           1      9
-the other seven provider reads                7      16
-macro, output register, credit forwarding     3      19
-screen                                        1      20
-sort of each provider's levels                1      21
-tournament                                    2      23
-running merge                                 1      24
-book FIFO                                     1      25
-row chain, egress register                    2      27
-total                                         27
+normalizer                                    6      7
+broadcast trunk, slice input register         2      9
+first credit and ladder read issued           1      10
+the other seven provider reads                7      17
+macro, output register, credit forwarding     3      20
+screen                                        1      21
+sort of each provider's levels                1      22
+tournament                                    2      24
+running merge                                 1      25
+book FIFO                                     1      26
+row chain, egress register                    2      28
+total                                         28
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 5 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 34 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages: a carry-select stage adds the low 22 bits of the two words and the high 22 bits with a carry in of 0 and of 1, and the next stage picks the high half by the low half's carry out and finds the leading one. As a single stage it missed by 75 ps once placed. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -234,12 +234,13 @@ Fill visible to credit reads
 stage                                  cycles edge
 ====================================== ====== ======
 port register                          1      1
-dispatch register                      1      2
-row bus, slice input register          2      4
-fill queue, buffer entry valid         1      5
+port queue head                        1      2
+dispatch register                      1      3
+row bus, slice input register          2      5
+fill queue, buffer entry valid         1      6
 ====================================== ====== ======
 
-A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 4 or later, against a bound of 6. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention (fill queue not empty, an AHB operation pending, or 4 or fewer buffer entries free) the fill waits in the slice's fill queue, and the slice's fill credits hold the port back.
+A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 5 or later, against a bound of 6. The port register takes ``fil_valid`` and ``fil_data`` on every edge, so that ``fil_valid`` arrives late in the cycle at flop inputs only, and the queue behind it costs the cycle of the head. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention (fill queue not empty, an AHB operation pending, or 4 or fewer buffer entries free) the fill waits in the slice's fill queue, and the slice's fill credits hold the port back.
 
 Sizes and margins
 =================
@@ -248,6 +249,11 @@ Book FIFO, 8 entries
 --------------------
 
 A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for the macro, output register and forwarding, 4 for the screen, sort, tournament and merge) and enter the FIFO a cycle later. The four slices of a row finish taker pairs together and offer 8 books every 8 cycles to a port that drains one a cycle, so a slice holds its two books for up to 7 cycles. An entry reserved at the first read is therefore held for about 23 cycles, which spans three taker pairs started 8 cycles apart, or 6 entries. Eight entries cover that with one taker pair of slack for the phase of the round robin, and the rebuild keeps its 128 cycles. A FIFO of four entries would stretch the interval to between 136 and 168 cycles.
+
+Fill port queue, 3 entries
+--------------------------
+
+``fil_ready`` is a register set from the queue's occupancy alone, and whether the port register holds a transfer is known only one edge after the transfer. When ready is on show in a cycle, the queue must therefore keep an entry for a fill in the port register and one more for the fill that this cycle may bring. With ``n`` entries in the queue at the next edge, ready stays high if ``n + 2 <= D`` while ready is high and if ``n + 1 <= D`` while it is low. At one fill a cycle the head leaves as the next fill enters, so ``n`` stays at 1 and ``D = 3`` keeps ready high. Two entries would drop ready every other cycle. A fill that waits for a slot fills the queue, and ready falls one edge later.
 
 Credit buffer, 24 entries
 -------------------------
@@ -367,7 +373,7 @@ Core reset
 
 ``lad_ready`` and ``fil_ready`` are driven from registers, which are cleared from the synchronizer's output. They fall on the edge after it, one edge before the core reset is asserted at the top's logic and the slices and two edges before the core logic is cleared, and they stay low until the memory clear has ended in every slice. Neither ready is ever driven combinationally from ``rst_n``, so both change only on a clock edge. ``bk0_valid`` and ``bk1_valid`` are registers, low through reset and the clear.
 
-The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets.
+The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets. A top unit's registers that are held beside a slice, such as the configuration unit's BIST start and check, take that slice's copy.
 
 A core reset alone clears the whole core domain. The rate valid bits, the markups, the BIST flags and status, every pipeline, update register, credit buffer and book FIFO are cleared, and the memory clear runs again in every slice. The clear writes the 256 words of each macro in parallel and takes about 256 cycles. An AHB access that needs the core is answered with ERROR from the moment the bridge sees the core in reset until the clear ends. The exact edges are given in doc/interface.rst.
 
