@@ -1,6 +1,6 @@
 module fxagg_input_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +17,8 @@ module fxagg_input_queue #(
 
   output logic             empty
 );
+
+  localparam int COUNT_W = $clog2(DEPTH + 3);
 
   // in_valid and in_data go straight to flops. Whether the sample was a transfer is decided a
   // cycle later from the ready shown with it (port_shown), which is also why port_valid needs no
@@ -51,7 +53,7 @@ module fxagg_input_queue #(
   logic [DEPTH-1:0]            load;
   logic [DEPTH-1:0]            valid_next;
   logic                        pop;
-  logic                        free_next;
+  logic [COUNT_W-1:0]          claimed;
 
   assign pop = valid[0] && out_ready;
   assign valid_above = {1'b0, valid};
@@ -68,9 +70,9 @@ module fxagg_input_queue #(
     end
   end
 
-  // The ready shown now may bring a transfer that is only seen next cycle, so the next ready
-  // keeps an entry for it.
-  assign free_next = in_ready ? !valid_next[DEPTH-2] : !valid_next[DEPTH-1];
+  // The next ready counts the entries held now, the fill in the port register and the one that
+  // the ready on show may bring, but no pop, so that it waits for no decision of the head.
+  assign claimed = COUNT_W'($countones(valid)) + COUNT_W'(push) + COUNT_W'(in_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +81,7 @@ module fxagg_input_queue #(
       port_shown <= 1'b0;
     end else begin
       valid <= valid_next;
-      in_ready <= open && free_next;
+      in_ready <= open && claimed < COUNT_W'(DEPTH);
       port_shown <= in_ready;
     end
   end
