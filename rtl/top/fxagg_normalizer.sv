@@ -229,7 +229,8 @@ module fxagg_normalizer
   end
 
   // stage 4, carry-select addition of the two words: the low half once, the high half with a
-  // carry in of 0 and of 1
+  // carry in of 0 and of 1. The carry in of 1 enters through a low bit set in both addends, so
+  // that it is one adder and not an adder and an incrementer.
   logic                                      add_clk;
   logic [HEADER_W-1:0]                       add_header;
   logic                                      add_rate_ok;
@@ -246,7 +247,7 @@ module fxagg_normalizer
     for (int i = 0; i < LEVELS; i++) begin
       low[i] = (LOW_W+1)'(compress_sum[i][LOW_W-1:0]) + (LOW_W+1)'(compress_carry[i][LOW_W-1:0]);
       high[i] = compress_sum[i][PRODUCT_W-1:LOW_W] + compress_carry[i][PRODUCT_W-1:LOW_W];
-      high_carry[i] = compress_sum[i][PRODUCT_W-1:LOW_W] + compress_carry[i][PRODUCT_W-1:LOW_W] + HIGH_W'(1);
+      high_carry[i] = HIGH_W'(({compress_sum[i][PRODUCT_W-1:LOW_W], 1'b1} + {compress_carry[i][PRODUCT_W-1:LOW_W], 1'b1}) >> 1);
     end
   end
 
