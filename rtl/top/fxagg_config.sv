@@ -115,6 +115,7 @@ module fxagg_config
     IDLE,
     PREPARE,
     FETCH,
+    COLLECT,
     EXECUTE,
     WAIT_SLICE,
     ANSWER
@@ -130,13 +131,14 @@ module fxagg_config
 
   // read sources, each selected where it lies and registered before the answer is chosen,
   // because the rate table, the markups and the fail flags are spread over the west column. The
-  // rate is registered at the table in PREPARE and taken from there in FETCH.
+  // normalizer copies the index in PREPARE and reads the rate table into a register of its own
+  // in FETCH, and the rate is taken from there in COLLECT.
   logic [11:0]                   fail_read;
   logic                          rate_read_valid;
   logic [RATE_W-1:0]             rate_read;
   logic [MARKUP_W-1:0]           markup_read;
 
-  assign rate_fetch = state == PREPARE;
+  assign rate_fetch = state == FETCH;
 
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
@@ -146,7 +148,7 @@ module fxagg_config
   end
 
   always_ff @(posedge clk) begin
-    if (state == FETCH) begin
+    if (state == COLLECT) begin
       rate_read_valid <= rate_rvalid;
       rate_read <= rate_rdata;
     end
@@ -214,6 +216,9 @@ module fxagg_config
           state <= FETCH;
         end
         FETCH: begin
+          state <= COLLECT;
+        end
+        COLLECT: begin
           state <= EXECUTE;
         end
         EXECUTE: begin
@@ -356,7 +361,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != COLLECT && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
 
   always_comb begin
     all_failed = 1'b1;
@@ -454,7 +459,7 @@ module fxagg_config
   assert property (@(posedge clk) disable iff (!rst_n) far_rst_n == {SLICES{rst_n}})
     else $error("slice reset copies apart from the configuration's");
 
-  assert property (@(posedge clk) disable iff (!rst_n) state == FETCH |-> $past(state == PREPARE) && $stable(index))
+  assert property (@(posedge clk) disable iff (!rst_n) state == COLLECT |-> $past(state == PREPARE, 2) && $past(index, 2) == index)
     else $error("rate read register taken apart from its index");
   assign bist_check = check_far;
 

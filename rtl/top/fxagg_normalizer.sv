@@ -50,10 +50,15 @@ module fxagg_normalizer
     end
   end
 
-  // The read register sits here beside the table and the configuration takes it a cycle later,
-  // so that the table's multiplexer and the wire to the configuration unit are timed apart. A
-  // cleared rate reads as zero, never as an old value.
-  logic fetch_clk;
+  // The index is copied beside the table, the table is read into a register here, and the
+  // configuration takes that register a cycle later, so that neither wire to the configuration
+  // unit passes the table's multiplexer. A cleared rate reads as zero, never as an old value.
+  logic [3:0] read_index;
+  logic       fetch_clk;
+
+  always_ff @(posedge clk) begin
+    read_index <= rate_index;
+  end
 
   fxagg_clock_gate u_fetch_gate (
     .clk         (clk),
@@ -63,9 +68,12 @@ module fxagg_normalizer
   );
 
   always_ff @(posedge fetch_clk) begin
-    rate_rvalid <= rate_valid[rate_index];
-    rate_rdata <= rate_valid[rate_index] ? rate[rate_index] : '0;
+    rate_rvalid <= rate_valid[read_index];
+    rate_rdata <= rate_valid[read_index] ? rate[read_index] : '0;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) rate_fetch |-> read_index == rate_index)
+    else $error("rate table read before the index copy settled");
 
   // pipeline control
   logic advance;
