@@ -57,7 +57,7 @@ An update is accepted at most once a cycle. Apart from reset, the memory clear a
 Fill port
 ---------
 
-A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. Apart from reset, the memory clear and BIST, ``fil_ready`` falls only on the edge after a fill has waited for a slice that has no free fill slot, and it rises again on the edge on which that fill leaves the port queue for its slice. Fills to one slice are applied in the order of acceptance.
+A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. ``fil_ready`` is set for the next cycle while the fills in the port queue, the fill in the port register and the fill that the ready now on show may bring number fewer than four. At one fill a cycle each fill leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``fil_ready`` falls only after a fill has waited for a slice that has no free fill slot. Fills to one slice are applied in the order of acceptance.
 
 Book ports
 ----------
@@ -123,7 +123,7 @@ Only word accesses are allowed. A transfer with ``hsize`` other than 2, with ``h
 
 ID, STATUS and PARAMS are answered in the ``hclk`` domain with no wait state and can be read in every state of the core. Every other register is in the core domain and is reached through the request and acknowledge crossing. These accesses are not posted. The response is given once the core has carried out the access, after a varying number of wait states. They get ERROR while the core is in reset or in the clear that follows it (``core_up`` low).
 
-In the core domain an access that needs no slice is acknowledged on the sixth ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources, one to take the RATE read from its register beside the rate table, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
+In the core domain an access that needs no slice is acknowledged on the seventh ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to collect that register, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
 
 Register map
 ------------

@@ -184,7 +184,7 @@ unit                   function
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
 broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in two stages: the trunk register and a register for each column of two slices, and tracking of each slice's update register
-fill router            port register and three-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
+fill router            port register and four-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
 book chains (2)        one per row, round robin over the four book FIFOs of the row
@@ -250,10 +250,10 @@ Book FIFO, 8 entries
 
 A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for the macro, output register and forwarding, 4 for the screen, sort, tournament and merge) and enter the FIFO a cycle later. The four slices of a row finish taker pairs together and offer 8 books every 8 cycles to a port that drains one a cycle, so a slice holds its two books for up to 7 cycles. An entry reserved at the first read is therefore held for about 23 cycles, which spans three taker pairs started 8 cycles apart, or 6 entries. Eight entries cover that with one taker pair of slack for the phase of the round robin, and the rebuild keeps its 128 cycles. A FIFO of four entries would stretch the interval to between 136 and 168 cycles.
 
-Fill port queue, 3 entries
+Fill port queue, 4 entries
 --------------------------
 
-``fil_ready`` is a register set from the queue's occupancy alone, and whether the port register holds a transfer is known only one edge after the transfer. When ready is on show in a cycle, the queue must therefore keep an entry for a fill in the port register and one more for the fill that this cycle may bring. With ``n`` entries in the queue at the next edge, ready stays high if ``n + 2 <= D`` while ready is high and if ``n + 1 <= D`` while it is low. At one fill a cycle the head leaves as the next fill enters, so ``n`` stays at 1 and ``D = 3`` keeps ready high. Two entries would drop ready every other cycle. A fill that waits for a slot fills the queue, and ready falls one edge later.
+``fil_ready`` is a register, and whether the port register holds a transfer is known only one edge after the transfer. The next ready is therefore set from three counts taken from flops: the fills held in the queue (``n``), the fill in the port register (``p``) and the fill that the ready now on show may bring (``r``). It is high if ``n + p + r < D``. The head's dispatch is left out, so that the ready waits for no decision taken across the fill unit, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = p = r = 1`` and ``D = 4`` keeps ready high. Three entries would drop ready every other cycle. A fill that waits for a slot fills the queue, and ready falls two edges after the wait begins.
 
 Credit buffer, 24 entries
 -------------------------
