@@ -31,7 +31,7 @@ module fxagg_fill_router
 
   fxagg_input_queue #(
     .WIDTH (PORT_W),
-    .DEPTH (4)
+    .DEPTH (5)
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,6 +1,6 @@
 module fxagg_input_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,7 +18,7 @@ module fxagg_input_queue #(
   output logic             empty
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 3);
+  localparam int COUNT_W = $clog2(DEPTH + 4);
 
   // in_valid and in_data go straight to flops. Whether the sample was a transfer is decided a
   // cycle later from the ready shown with it (port_shown), which is also why port_valid needs no
@@ -53,6 +53,8 @@ module fxagg_input_queue #(
   logic [DEPTH-1:0]            load;
   logic [DEPTH-1:0]            valid_next;
   logic                        pop;
+  logic                        pop_seen;
+  logic [COUNT_W-1:0]          held;
   logic [COUNT_W-1:0]          claimed;
 
   assign pop = valid[0] && out_ready;
@@ -70,19 +72,25 @@ module fxagg_input_queue #(
     end
   end
 
-  // The next ready counts the entries held now, the fill in the port register and the one that
-  // the ready on show may bring, but no pop, so that it waits for no decision of the head.
-  assign claimed = COUNT_W'($countones(valid)) + COUNT_W'(push) + COUNT_W'(in_ready);
+  // The ready is decided beside the port, and the head may be placed far from it, so the port
+  // keeps a count of its own that learns of each pop a cycle late (held counts the entries and
+  // the last cycle's pop). The next ready adds the fill in the port register and the one that
+  // the ready on show may bring.
+  assign claimed = held + COUNT_W'(push) + COUNT_W'(in_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       in_ready <= 1'b0;
       port_shown <= 1'b0;
+      pop_seen <= 1'b0;
+      held <= '0;
     end else begin
       valid <= valid_next;
       in_ready <= open && claimed < COUNT_W'(DEPTH);
       port_shown <= in_ready;
+      pop_seen <= pop;
+      held <= held + COUNT_W'(push) - COUNT_W'(pop_seen);
     end
   end
 
@@ -113,6 +121,9 @@ module fxagg_input_queue #(
 
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1]))
     else $error("input queue written while full");
+
+  assert property (@(posedge clk) disable iff (!rst_n) held == COUNT_W'($countones(valid)) + COUNT_W'(pop_seen))
+    else $error("input queue count at the port apart from its entries");
 
   assert property (@(posedge clk) disable iff (!rst_n) (DEPTH'(valid + 1'b1) & valid) == '0)
     else $error("input queue entries not packed at the head");
