@@ -29,8 +29,9 @@ module fxagg_normalizer
   localparam int PART_W = PART_SIZE_W + RATE_W;
   localparam int PRODUCT_W = SIZE_W + RATE_W;
   localparam int SHIFTS = PRODUCT_W - 31;
-  localparam int LOW_W = PRODUCT_W / 2;
-  localparam int HIGH_W = PRODUCT_W - LOW_W;
+  localparam int LOW_W = (PRODUCT_W + 2) / 3;
+  localparam int MIDDLE_W = LOW_W;
+  localparam int HIGH_W = PRODUCT_W - LOW_W - MIDDLE_W;
 
   // rate table
   logic [PAIRS-1:0][RATE_W-1:0] rate;
@@ -236,26 +237,36 @@ module fxagg_normalizer
     compress_carry <= total_carry;
   end
 
-  // stage 4, carry-select addition of the two words: the low half once, the high half with a
-  // carry in of 0 and of 1. The carry in of 1 enters through a low bit set in both addends, so
-  // that it is one adder and not an adder and an incrementer.
+  // stage 4, carry-select addition of the two words in three parts: the low part once, the
+  // middle and high parts each with a carry in of 0 and of 1 (index c). A carry in enters
+  // through a low bit of c in both addends, so that each is a single adder.
   logic                                      add_clk;
   logic [HEADER_W-1:0]                       add_header;
   logic                                      add_rate_ok;
   logic [LEVELS-1:0][PRICE_W-1:0]            add_price;
   logic [LEVELS-1:0][SIZE_W-1:0]             add_size;
   logic [LEVELS-1:0][LOW_W:0]                add_low;
-  logic [LEVELS-1:0][HIGH_W-1:0]             add_high;
-  logic [LEVELS-1:0][HIGH_W-1:0]             add_high_carry;
+  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        add_middle;
+  logic [LEVELS-1:0][1:0][HIGH_W-1:0]        add_high;
   logic [LEVELS-1:0][LOW_W:0]                low;
-  logic [LEVELS-1:0][HIGH_W-1:0]             high;
-  logic [LEVELS-1:0][HIGH_W-1:0]             high_carry;
+  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        middle;
+  logic [LEVELS-1:0][1:0][HIGH_W-1:0]        high;
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
+      logic [MIDDLE_W-1:0] sum_middle;
+      logic [MIDDLE_W-1:0] carry_middle;
+      logic [HIGH_W-1:0]   sum_high;
+      logic [HIGH_W-1:0]   carry_high;
+      sum_middle = compress_sum[i][LOW_W +: MIDDLE_W];
+      carry_middle = compress_carry[i][LOW_W +: MIDDLE_W];
+      sum_high = compress_sum[i][PRODUCT_W-1 -: HIGH_W];
+      carry_high = compress_carry[i][PRODUCT_W-1 -: HIGH_W];
       low[i] = (LOW_W+1)'(compress_sum[i][LOW_W-1:0]) + (LOW_W+1)'(compress_carry[i][LOW_W-1:0]);
-      high[i] = compress_sum[i][PRODUCT_W-1:LOW_W] + compress_carry[i][PRODUCT_W-1:LOW_W];
-      high_carry[i] = HIGH_W'(({compress_sum[i][PRODUCT_W-1:LOW_W], 1'b1} + {compress_carry[i][PRODUCT_W-1:LOW_W], 1'b1}) >> 1);
+      for (int c = 0; c < 2; c++) begin
+        middle[i][c] = (MIDDLE_W+1)'(({1'b0, sum_middle, 1'(c)} + {1'b0, carry_middle, 1'(c)}) >> 1);
+        high[i][c] = HIGH_W'(({sum_high, 1'(c)} + {carry_high, 1'(c)}) >> 1);
+      end
     end
   end
 
@@ -272,8 +283,8 @@ module fxagg_normalizer
     add_price <= compress_price;
     add_size <= compress_size;
     add_low <= low;
+    add_middle <= middle;
     add_high <= high;
-    add_high_carry <= high_carry;
   end
 
   // stage 5, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
@@ -291,7 +302,9 @@ module fxagg_normalizer
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      product[i] = {add_low[i][LOW_W] ? add_high_carry[i] : add_high[i], add_low[i][LOW_W-1:0]};
+      logic [MIDDLE_W:0] chosen_middle;
+      chosen_middle = add_middle[i][add_low[i][LOW_W]];
+      product[i] = {add_high[i][chosen_middle[MIDDLE_W]], chosen_middle[MIDDLE_W-1:0], add_low[i][LOW_W-1:0]};
       lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
       for (int k = 1; k < SHIFTS; k++) begin
         lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
