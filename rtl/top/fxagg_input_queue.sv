@@ -53,8 +53,8 @@ module fxagg_input_queue #(
   logic [DEPTH-1:0]            load;
   logic [DEPTH-1:0]            valid_next;
   logic                        pop;
-  logic                        pop_seen;
-  logic [COUNT_W-1:0]          held;
+  logic                        room;
+  logic                        room_before;
   logic [COUNT_W-1:0]          claimed;
 
   assign pop = valid[0] && out_ready;
@@ -72,25 +72,25 @@ module fxagg_input_queue #(
     end
   end
 
-  // The ready is decided beside the port, and the head may be placed far from it, so the port
-  // keeps a count of its own that learns of each pop a cycle late (held counts the entries and
-  // the last cycle's pop). The next ready adds the fill in the port register and the one that
-  // the ready on show may bring.
-  assign claimed = held + COUNT_W'(push) + COUNT_W'(in_ready);
+  // The ready register is held beside the port, and the entries may be placed far from it, so
+  // the room for a fill is decided a cycle ahead beside the entries and the ready only copies it.
+  // The count takes the entries, the fill in the port register and the fills that the last two
+  // room flags may bring, and no pop, so that it waits for no decision of the head.
+  assign claimed = COUNT_W'($countones(valid)) + COUNT_W'(push) + COUNT_W'(room) + COUNT_W'(room_before);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       in_ready <= 1'b0;
       port_shown <= 1'b0;
-      pop_seen <= 1'b0;
-      held <= '0;
+      room <= 1'b0;
+      room_before <= 1'b0;
     end else begin
       valid <= valid_next;
-      in_ready <= open && claimed < COUNT_W'(DEPTH);
+      room <= claimed < COUNT_W'(DEPTH);
+      room_before <= room;
+      in_ready <= open && room;
       port_shown <= in_ready;
-      pop_seen <= pop;
-      held <= held + COUNT_W'(push) - COUNT_W'(pop_seen);
     end
   end
 
@@ -122,8 +122,8 @@ module fxagg_input_queue #(
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1]))
     else $error("input queue written while full");
 
-  assert property (@(posedge clk) disable iff (!rst_n) held == COUNT_W'($countones(valid)) + COUNT_W'(pop_seen))
-    else $error("input queue count at the port apart from its entries");
+  assert property (@(posedge clk) disable iff (!rst_n) in_ready |-> room_before)
+    else $error("input queue ready without the room decided for it");
 
   assert property (@(posedge clk) disable iff (!rst_n) (DEPTH'(valid + 1'b1) & valid) == '0)
     else $error("input queue entries not packed at the head");
