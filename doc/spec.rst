@@ -184,7 +184,7 @@ unit                   function
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
 broadcast              pipelined 272-bit trunk along the middle channel to all eight slices with equal latency, in two stages: the trunk register and a register for each column of two slices, and tracking of each slice's update register
-fill router            port register and four-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
+fill router            port register and five-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
 book chains (2)        one per row, round robin over the four book FIFOs of the row
@@ -225,7 +225,7 @@ row chain, egress register                    2      28
 total                                         28
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages: a carry-select stage adds the low 22 bits of the two words and the high 22 bits with a carry in of 0 and of 1, and the next stage picks the high half by the low half's carry out and finds the leading one. As a single stage it missed by 75 ps once placed. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in parts of 15, 15 and 14 bits, the middle and high parts each with a carry in of 0 and of 1, and the next stage picks the middle part by the low part's carry out and the high part by the middle's, and finds the leading one. As a single stage the addition and detection missed by 75 ps once placed, and a carry-select in two halves of 22 bits came within 2 ps. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -250,10 +250,10 @@ Book FIFO, 8 entries
 
 A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for the macro, output register and forwarding, 4 for the screen, sort, tournament and merge) and enter the FIFO a cycle later. The four slices of a row finish taker pairs together and offer 8 books every 8 cycles to a port that drains one a cycle, so a slice holds its two books for up to 7 cycles. An entry reserved at the first read is therefore held for about 23 cycles, which spans three taker pairs started 8 cycles apart, or 6 entries. Eight entries cover that with one taker pair of slack for the phase of the round robin, and the rebuild keeps its 128 cycles. A FIFO of four entries would stretch the interval to between 136 and 168 cycles.
 
-Fill port queue, 4 entries
+Fill port queue, 5 entries
 --------------------------
 
-``fil_ready`` is a register, and whether the port register holds a transfer is known only one edge after the transfer. The next ready is therefore set from three counts taken from flops: the fills held in the queue (``n``), the fill in the port register (``p``) and the fill that the ready now on show may bring (``r``). It is high if ``n + p + r < D``. The head's dispatch is left out, so that the ready waits for no decision taken across the fill unit, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = p = r = 1`` and ``D = 4`` keeps ready high. Three entries would drop ready every other cycle. A fill that waits for a slot fills the queue, and ready falls two edges after the wait begins.
+``fil_ready`` is a register held beside the port, and whether the port register holds a transfer is known only one edge after the transfer. The queue's entries feed the head's dispatch, and the placer puts them with the fill unit's control in the middle channel, about 445 um from the port. The room for a fill is therefore decided beside the entries a cycle ahead, in a room flag, and the ready only copies that flag (and-ed with the ports' open), so that the ready's loop crosses the distance once. The room flag is set if ``n + p + r1 + r2 < D``, where ``n`` is the number of fills in the queue, ``p`` the fill in the port register, and ``r1`` and ``r2`` the fills that the present and the previous room flag may bring. The head's dispatch is left out, so that nothing waits for its decision, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = p = r1 = r2 = 1``, and ``D = 5`` keeps ready high. Four entries would drop ready every other cycle. A fill that waits for a slot fills the queue, ready falls three edges after the wait begins, and it stays low for as many cycles as the fill waited.
 
 Credit buffer, 24 entries
 -------------------------
