@@ -46,7 +46,9 @@ module fxagg_input_queue #(
 
   assign push = port_valid && port_shown;
 
-  // entries, the head always in entry 0
+  // entries, the head always in entry 0; an entry is loaded from the one above whenever that
+  // one is valid, because it can then be loaded only by a pop, so the pop reaches the clock
+  // gates alone
   logic [DEPTH-1:0]            valid;
   logic [DEPTH:0]              valid_above;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
@@ -54,7 +56,7 @@ module fxagg_input_queue #(
   logic [DEPTH-1:0]            valid_next;
   logic                        pop;
   logic                        room;
-  logic                        room_before;
+  logic [1:0]                  room_before;
   logic [COUNT_W-1:0]          claimed;
 
   assign pop = valid[0] && out_ready;
@@ -74,9 +76,10 @@ module fxagg_input_queue #(
 
   // The ready register is held beside the port, and the entries may be placed far from it, so
   // the room for a fill is decided a cycle ahead beside the entries and the ready only copies it.
-  // The count takes the entries, the fill in the port register and the fills that the last two
-  // room flags may bring, and no pop, so that it waits for no decision of the head.
-  assign claimed = COUNT_W'($countones(valid)) + COUNT_W'(push) + COUNT_W'(room) + COUNT_W'(room_before);
+  // The count takes the entries and the fills that the last three room flags may bring, the
+  // oldest standing for the fill in the port register, and neither the pop nor the port's valid,
+  // so that it waits for nothing from the head or the port.
+  assign claimed = COUNT_W'($countones(valid)) + COUNT_W'(room) + COUNT_W'(room_before[0]) + COUNT_W'(room_before[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,11 +87,11 @@ module fxagg_input_queue #(
       in_ready <= 1'b0;
       port_shown <= 1'b0;
       room <= 1'b0;
-      room_before <= 1'b0;
+      room_before <= '0;
     end else begin
       valid <= valid_next;
       room <= claimed < COUNT_W'(DEPTH);
-      room_before <= room;
+      room_before <= {room_before[0], room};
       in_ready <= open && room;
       port_shown <= in_ready;
     end
@@ -110,7 +113,7 @@ module fxagg_input_queue #(
       end
     end else begin : g_inner
       always_ff @(posedge entry_clk) begin
-        entry[k] <= pop && valid[k+1] ? entry[k+1] : port_data;
+        entry[k] <= valid[k+1] ? entry[k+1] : port_data;
       end
     end
   end
@@ -119,10 +122,13 @@ module fxagg_input_queue #(
   assign out_data = entry[0];
   assign empty = !push && !valid[0];
 
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> room_before[1])
+    else $error("input queue took a fill that no room flag allowed");
+
   assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1]))
     else $error("input queue written while full");
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_ready |-> room_before)
+  assert property (@(posedge clk) disable iff (!rst_n) in_ready |-> room_before[0])
     else $error("input queue ready without the room decided for it");
 
   assert property (@(posedge clk) disable iff (!rst_n) (DEPTH'(valid + 1'b1) & valid) == '0)
