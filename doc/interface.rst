@@ -57,7 +57,7 @@ An update is accepted at most once a cycle. Apart from reset, the memory clear a
 Fill port
 ---------
 
-A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. ``fil_ready`` follows a room flag by one cycle, and the room flag is set while the fills in the port queue, the fill in the port register and the fills that the present and the previous room flag may bring number fewer than five. At one fill a cycle each fill leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``fil_ready`` falls only after a fill has waited for a slice that has no free fill slot. Fills to one slice are applied in the order of acceptance.
+A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. ``fil_ready`` follows a room flag by one cycle, and the room flag is set while the fills in the port queue and the fills that the present room flag and the two before it may bring number fewer than five. At one fill a cycle each fill leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``fil_ready`` falls only after a fill has waited for a slice that has no free fill slot. Fills to one slice are applied in the order of acceptance.
 
 Book ports
 ----------

@@ -253,7 +253,7 @@ A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for
 Fill port queue, 5 entries
 --------------------------
 
-``fil_ready`` is a register held beside the port, and whether the port register holds a transfer is known only one edge after the transfer. The queue's entries feed the head's dispatch, and the placer puts them with the fill unit's control in the middle channel, about 445 um from the port. The room for a fill is therefore decided beside the entries a cycle ahead, in a room flag, and the ready only copies that flag (and-ed with the ports' open), so that the ready's loop crosses the distance once. The room flag is set if ``n + p + r1 + r2 < D``, where ``n`` is the number of fills in the queue, ``p`` the fill in the port register, and ``r1`` and ``r2`` the fills that the present and the previous room flag may bring. The head's dispatch is left out, so that nothing waits for its decision, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = p = r1 = r2 = 1``, and ``D = 5`` keeps ready high. Four entries would drop ready every other cycle. A fill that waits for a slot fills the queue, ready falls three edges after the wait begins, and it stays low for as many cycles as the fill waited.
+``fil_ready`` is a register held beside the port, and whether the port register holds a transfer is known only one edge after the transfer. The queue's entries feed the head's dispatch, and the placer puts them with the fill unit's control in the middle channel, about 445 um from the port. The room for a fill is therefore decided beside the entries a cycle ahead, in a room flag, and the ready only copies that flag (and-ed with the ports' open), so that the ready's loop crosses the distance once. The room flag is set if ``n + r1 + r2 + r3 < D``, where ``n`` is the number of fills in the queue and ``r1`` to ``r3`` the fills that the present room flag and the two before it may bring. The oldest stands in for the fill in the port register, so that the count waits neither for the port's valid nor for the head's dispatch, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = r1 = r2 = r3 = 1``, and ``D = 5`` keeps ready high. Four entries would drop ready every other cycle. A fill that waits for a slot fills the queue, ready falls three edges after the wait begins, and it stays low for as many cycles as the fill waited.
 
 Credit buffer, 24 entries
 -------------------------
