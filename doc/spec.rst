@@ -184,7 +184,7 @@ unit                   function
 ladder ingress         port register of the ladder port, with a skid buffer
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
 broadcast              272-bit update sent along the middle channel in two beats of 136 bits, low half first, to all eight slices with equal latency. The 136-bit trunk register and a hold register for the high half stand in the west column, and a 272-bit register for each column of two slices, loaded one half a beat, stands in the channel. The unit also tracks each slice's update register
-fill router            port register of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
+fill router            port register and five-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
 book chains (2)        one per row, round robin over the four book FIFOs of the row
@@ -211,21 +211,21 @@ The count runs from the edge on which the update is accepted at the ladder port 
 stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
-normalizer                                    5      6
-broadcast trunk in two beats, slice input     3      9
-first credit and ladder read issued           1      10
-the other seven provider reads                7      17
-macro, output register, credit forwarding     3      20
-screen                                        1      21
-sort of each provider's levels                1      22
-tournament                                    2      24
-running merge                                 1      25
-book FIFO                                     1      26
-row chain, egress register                    2      28
-total                                         28
+normalizer                                    6      7
+broadcast trunk in two beats, slice input     3      10
+first credit and ladder read issued           1      11
+the other seven provider reads                7      18
+macro, output register, credit forwarding     3      21
+screen                                        1      22
+sort of each provider's levels                1      23
+tournament                                    2      25
+running merge                                 1      26
+book FIFO                                     1      27
+row chain, egress register                    2      29
+total                                         29
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 10 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 3 cycles are spare. The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in parts of 15, 15 and 14 bits, the middle and high parts each with a carry in of 0 and of 1, and the next stage picks the middle part by the low part's carry out and the high part by the middle's, and finds the leading one. As a single stage the addition and detection missed by 75 ps once placed, and a carry-select in two halves of 22 bits came within 2 ps. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 11 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 36 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -234,12 +234,13 @@ Fill visible to credit reads
 stage                                  cycles edge
 ====================================== ====== ======
 port register                          1      1
-dispatch register                      1      2
-row bus, slice input register          2      4
-fill queue, buffer entry valid         1      5
+port queue head                        1      2
+dispatch register                      1      3
+row bus, slice input register          2      5
+fill queue, buffer entry valid         1      6
 ====================================== ====== ======
 
-A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 4 or later, against a bound of 6. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention (fill queue not empty, an AHB operation pending, or 4 or fewer buffer entries free) the fill waits in the slice's fill queue, and the slice's fill credits hold the port back.
+A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 5 or later, against a bound of 6. The port register takes ``fil_valid`` and ``fil_data`` on every edge, so that ``fil_valid`` arrives late in the cycle at flop inputs only, and the queue behind it costs the cycle of the head. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention (fill queue not empty, an AHB operation pending, or 4 or fewer buffer entries free) the fill waits in the slice's fill queue, and the slice's fill credits hold the port back.
 
 Sizes and margins
 =================
@@ -248,6 +249,11 @@ Book FIFO, 8 entries
 --------------------
 
 A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for the macro, output register and forwarding, 4 for the screen, sort, tournament and merge) and enter the FIFO a cycle later. The four slices of a row finish taker pairs together and offer 8 books every 8 cycles to a port that drains one a cycle, so a slice holds its two books for up to 7 cycles. An entry reserved at the first read is therefore held for about 23 cycles, which spans three taker pairs started 8 cycles apart, or 6 entries. Eight entries cover that with one taker pair of slack for the phase of the round robin, and the rebuild keeps its 128 cycles. A FIFO of four entries would stretch the interval to between 136 and 168 cycles.
+
+Fill port queue, 5 entries
+--------------------------
+
+``fil_ready`` is a register held beside the port, and whether the port register holds a transfer is known only one edge after the transfer. The queue's entries feed the head's dispatch, and the placer puts them with the fill unit's control in the middle channel, about 445 um from the port. The room for a fill is therefore decided beside the entries a cycle ahead, in a room flag, and the ready only copies that flag (and-ed with the ports' open), so that the ready's loop crosses the distance once. The room flag is set if ``n + r1 + r2 + r3 < D``, where ``n`` is the number of fills in the queue and ``r1`` to ``r3`` the fills that the present room flag and the two before it may bring. The oldest stands in for the fill in the port register, so that the count waits neither for the port's valid nor for the head's dispatch, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = r1 = r2 = r3 = 1``, and ``D = 5`` keeps ready high. Four entries would drop ready every other cycle. A fill that waits for a slot fills the queue, ready falls three edges after the wait begins, and it stays low for as many cycles as the fill waited.
 
 Credit buffer, 24 entries
 -------------------------
@@ -367,7 +373,7 @@ Core reset
 
 ``lad_ready`` and ``fil_ready`` are driven from registers, which are cleared from the synchronizer's output. They fall on the edge after it, one edge before the core reset is asserted at the top's logic and the slices and two edges before the core logic is cleared, and they stay low until the memory clear has ended in every slice. Neither ready is ever driven combinationally from ``rst_n``, so both change only on a clock edge. ``bk0_valid`` and ``bk1_valid`` are registers, low through reset and the clear.
 
-The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets.
+The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets. A top unit's registers that are held beside a slice, such as the configuration unit's BIST start and check, take that slice's copy.
 
 A core reset alone clears the whole core domain. The rate valid bits, the markups, the BIST flags and status, every pipeline, update register, credit buffer and book FIFO are cleared, and the memory clear runs again in every slice. The clear writes the 256 words of each macro in parallel and takes about 256 cycles. An AHB access that needs the core is answered with ERROR from the moment the bridge sees the core in reset until the clear ends. The exact edges are given in doc/interface.rst.
 

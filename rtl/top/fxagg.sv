@@ -123,6 +123,7 @@ module fxagg
   logic                  rate_write;
   logic [3:0]            rate_index;
   logic [RATE_W-1:0]     rate_wdata;
+  logic                  rate_fetch;
   logic                  rate_rvalid;
   logic [RATE_W-1:0]     rate_rdata;
 
@@ -153,6 +154,7 @@ module fxagg
     .rate_write  (rate_write),
     .rate_index  (rate_index),
     .rate_wdata  (rate_wdata),
+    .rate_fetch  (rate_fetch),
     .rate_rvalid (rate_rvalid),
     .rate_rdata  (rate_rdata),
     .empty       (norm_empty)
@@ -274,6 +276,7 @@ module fxagg
   fxagg_config u_config (
     .clk         (clk),
     .rst_n       (core_rst_n[RESET_CONFIG]),
+    .far_rst_n   (slice_rst_n),
     .req         (req),
     .req_kind    (req_kind),
     .req_index   (req_index),
@@ -292,6 +295,7 @@ module fxagg
     .rate_write  (rate_write),
     .rate_index  (rate_index),
     .rate_wdata  (rate_wdata),
+    .rate_fetch  (rate_fetch),
     .rate_rvalid (rate_rvalid),
     .rate_rdata  (rate_rdata),
     .cfg_valid   (cfg_valid),

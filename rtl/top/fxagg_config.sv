@@ -3,6 +3,8 @@ module fxagg_config
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  // the slices' own reset copies, for the registers held beside each slice
+  input  logic [SLICES-1:0]          far_rst_n,
 
   // request from the bus bridge, held while req is up
   input  logic                       req,
@@ -27,6 +29,7 @@ module fxagg_config
   output logic                       rate_write,
   output logic [3:0]                 rate_index,
   output logic [RATE_W-1:0]          rate_wdata,
+  output logic                       rate_fetch,
   input  logic                       rate_rvalid,
   input  logic [RATE_W-1:0]          rate_rdata,
 
@@ -111,6 +114,8 @@ module fxagg_config
   typedef enum logic [2:0] {
     IDLE,
     PREPARE,
+    FETCH,
+    COLLECT,
     EXECUTE,
     WAIT_SLICE,
     ANSWER
@@ -125,18 +130,27 @@ module fxagg_config
   logic [(1<<TIER_W)-1:0][MARKUP_W-1:0] markup;
 
   // read sources, each selected where it lies and registered before the answer is chosen,
-  // because the rate table, the markups and the fail flags are spread over the west column
+  // because the rate table, the markups and the fail flags are spread over the west column. The
+  // normalizer copies the index in PREPARE and reads the rate table into a register of its own
+  // in FETCH, and the rate is taken from there in COLLECT.
   logic [11:0]                   fail_read;
   logic                          rate_read_valid;
   logic [RATE_W-1:0]             rate_read;
   logic [MARKUP_W-1:0]           markup_read;
 
+  assign rate_fetch = state == FETCH;
+
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       fail_read <= fail[index[2:0]];
+      markup_read <= markup[index[TIER_W-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == COLLECT) begin
       rate_read_valid <= rate_rvalid;
       rate_read <= rate_rdata;
-      markup_read <= markup[index[TIER_W-1:0]];
     end
   end
   logic                          needs_slice;
@@ -199,6 +213,12 @@ module fxagg_config
           end
         end
         PREPARE: begin
+          state <= FETCH;
+        end
+        FETCH: begin
+          state <= COLLECT;
+        end
+        COLLECT: begin
           state <= EXECUTE;
         end
         EXECUTE: begin
@@ -341,7 +361,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != COLLECT && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
 
   always_comb begin
     all_failed = 1'b1;
@@ -419,13 +439,15 @@ module fxagg_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_far <= '0;
-      check_far <= '0;
-    end else begin
-      start_far <= {SLICES{start_near}};
-      check_far <= {SLICES{check_near}};
+  for (genvar s = 0; s < SLICES; s++) begin : g_start
+    always_ff @(posedge clk) begin
+      if (!far_rst_n[s]) begin
+        start_far[s] <= 1'b0;
+        check_far[s] <= 1'b0;
+      end else begin
+        start_far[s] <= start_near;
+        check_far[s] <= check_near;
+      end
     end
   end
 
@@ -433,6 +455,12 @@ module fxagg_config
 
   assert property (@(posedge clk) disable iff (!rst_n) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
     else $error("configuration bus flags apart from its stages");
+
+  assert property (@(posedge clk) disable iff (!rst_n) far_rst_n == {SLICES{rst_n}})
+    else $error("slice reset copies apart from the configuration's");
+
+  assert property (@(posedge clk) disable iff (!rst_n) state == COLLECT |-> $past(state == PREPARE, 2) && $past(index, 2) == index)
+    else $error("rate read register taken apart from its index");
   assign bist_check = check_far;
 
   always_ff @(posedge clk) begin

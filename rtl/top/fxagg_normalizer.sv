@@ -17,6 +17,7 @@ module fxagg_normalizer
   input  logic                rate_write,
   input  logic [3:0]          rate_index,
   input  logic [RATE_W-1:0]   rate_wdata,
+  input  logic                rate_fetch,
   output logic                rate_rvalid,
   output logic [RATE_W-1:0]   rate_rdata,
 
@@ -28,6 +29,9 @@ module fxagg_normalizer
   localparam int PART_W = PART_SIZE_W + RATE_W;
   localparam int PRODUCT_W = SIZE_W + RATE_W;
   localparam int SHIFTS = PRODUCT_W - 31;
+  localparam int LOW_W = (PRODUCT_W + 2) / 3;
+  localparam int MIDDLE_W = LOW_W;
+  localparam int HIGH_W = PRODUCT_W - LOW_W - MIDDLE_W;
 
   // rate table
   logic [PAIRS-1:0][RATE_W-1:0] rate;
@@ -47,15 +51,37 @@ module fxagg_normalizer
     end
   end
 
-  // a cleared rate reads as zero, never as an old value
-  assign rate_rvalid = rate_valid[rate_index];
-  assign rate_rdata = rate_rvalid ? rate[rate_index] : '0;
+  // The index is copied beside the table, the table is read into a register here, and the
+  // configuration takes that register a cycle later, so that neither wire to the configuration
+  // unit passes the table's multiplexer. A cleared rate reads as zero, never as an old value.
+  logic [3:0] read_index;
+  logic       fetch_clk;
+
+  always_ff @(posedge clk) begin
+    read_index <= rate_index;
+  end
+
+  fxagg_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (rate_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    rate_rvalid <= rate_valid[read_index];
+    rate_rdata <= rate_valid[read_index] ? rate[read_index] : '0;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) rate_fetch |-> read_index == rate_index)
+    else $error("rate table read before the index copy settled");
 
   // pipeline control
   logic advance;
   logic select_valid;
   logic multiply_valid;
   logic compress_valid;
+  logic add_valid;
   logic sum_valid;
 
   assign advance = !out_valid || out_ready;
@@ -66,18 +92,20 @@ module fxagg_normalizer
       select_valid <= 1'b0;
       multiply_valid <= 1'b0;
       compress_valid <= 1'b0;
+      add_valid <= 1'b0;
       sum_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (advance) begin
       select_valid <= in_valid;
       multiply_valid <= select_valid;
       compress_valid <= multiply_valid;
-      sum_valid <= compress_valid;
+      add_valid <= compress_valid;
+      sum_valid <= add_valid;
       out_valid <= sum_valid;
     end
   end
 
-  assign empty = !select_valid && !multiply_valid && !compress_valid && !sum_valid && !out_valid;
+  assign empty = !select_valid && !multiply_valid && !compress_valid && !add_valid && !sum_valid && !out_valid;
 
   // stage 1, rate lookup
   logic                                      select_clk;
@@ -209,7 +237,57 @@ module fxagg_normalizer
     compress_carry <= total_carry;
   end
 
-  // stage 4, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
+  // stage 4, carry-select addition of the two words in three parts: the low part once, the
+  // middle and high parts each with a carry in of 0 and of 1 (index c). A carry in enters
+  // through a low bit of c in both addends, so that each is a single adder.
+  logic                                      add_clk;
+  logic [HEADER_W-1:0]                       add_header;
+  logic                                      add_rate_ok;
+  logic [LEVELS-1:0][PRICE_W-1:0]            add_price;
+  logic [LEVELS-1:0][SIZE_W-1:0]             add_size;
+  logic [LEVELS-1:0][LOW_W:0]                add_low;
+  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        add_middle;
+  logic [LEVELS-1:0][1:0][HIGH_W-1:0]        add_high;
+  logic [LEVELS-1:0][LOW_W:0]                low;
+  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        middle;
+  logic [LEVELS-1:0][1:0][HIGH_W-1:0]        high;
+
+  always_comb begin
+    for (int i = 0; i < LEVELS; i++) begin
+      logic [MIDDLE_W-1:0] sum_middle;
+      logic [MIDDLE_W-1:0] carry_middle;
+      logic [HIGH_W-1:0]   sum_high;
+      logic [HIGH_W-1:0]   carry_high;
+      sum_middle = compress_sum[i][LOW_W +: MIDDLE_W];
+      carry_middle = compress_carry[i][LOW_W +: MIDDLE_W];
+      sum_high = compress_sum[i][PRODUCT_W-1 -: HIGH_W];
+      carry_high = compress_carry[i][PRODUCT_W-1 -: HIGH_W];
+      low[i] = (LOW_W+1)'(compress_sum[i][LOW_W-1:0]) + (LOW_W+1)'(compress_carry[i][LOW_W-1:0]);
+      for (int c = 0; c < 2; c++) begin
+        middle[i][c] = (MIDDLE_W+1)'(({1'b0, sum_middle, 1'(c)} + {1'b0, carry_middle, 1'(c)}) >> 1);
+        high[i][c] = HIGH_W'(({sum_high, 1'(c)} + {carry_high, 1'(c)}) >> 1);
+      end
+    end
+  end
+
+  fxagg_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (advance && compress_valid),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_header <= compress_header;
+    add_rate_ok <= compress_rate_ok;
+    add_price <= compress_price;
+    add_size <= compress_size;
+    add_low <= low;
+    add_middle <= middle;
+    add_high <= high;
+  end
+
+  // stage 5, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
   // taken straight from p because ceil(ceil(p / 2^16) / 2^e) = ceil(p / 2^(16+e)). The notional
   // never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
   logic                                      sum_clk;
@@ -224,7 +302,9 @@ module fxagg_normalizer
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      product[i] = compress_sum[i] + compress_carry[i];
+      logic [MIDDLE_W:0] chosen_middle;
+      chosen_middle = add_middle[i][add_low[i][LOW_W]];
+      product[i] = {add_high[i][chosen_middle[MIDDLE_W]], chosen_middle[MIDDLE_W-1:0], add_low[i][LOW_W-1:0]};
       lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
       for (int k = 1; k < SHIFTS; k++) begin
         lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
@@ -234,21 +314,21 @@ module fxagg_normalizer
 
   fxagg_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (advance && compress_valid),
+    .enable      (advance && add_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_header <= compress_header;
-    sum_rate_ok <= compress_rate_ok;
-    sum_price <= compress_price;
-    sum_size <= compress_size;
+    sum_header <= add_header;
+    sum_rate_ok <= add_rate_ok;
+    sum_price <= add_price;
+    sum_size <= add_size;
     sum_product <= product;
     sum_lead <= lead;
   end
 
-  // stage 5, notional code from the selected mantissa, plus one if any lower bit is set
+  // stage 6, notional code from the selected mantissa, plus one if any lower bit is set
   logic                                      code_clk;
   logic [LEVELS-1:0][NOTIONAL_W-1:0]         code;
   logic [LEVELS-1:0][3:0]                    shift;
