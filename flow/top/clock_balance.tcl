@@ -1,11 +1,11 @@
 # Balance the top's clock after the tree builder (DR9): every region tap is delayed until its
 # registers are clocked the slice's own insertion after the slices' clock pins, so that a top
 # register and the slice register across a port see the same edge. Arrivals are read at the
-# slow corner with placement parasitics; each tap gets a chain of LVT buffers at its input, in
-# two rounds, the first aiming short so that the second only adds.
+# slow corner: the trunk's up to each tap with the wide wires' values (clock_trunk_rc), the
+# tree below each tap with the layers' own. Each tap gets a chain of LVT buffers at its input,
+# in two rounds, the first aiming short so that the second only adds.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ::pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::clock_pad_count 0
 
@@ -40,38 +40,60 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-      error "clock balance: no clock arrival at $pin"
-    }
-    set total [expr {$total + $arrival}]
-    incr count
+proc arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "clock balance: no clock arrival at $pin"
   }
-  if {$count == 0} {
-    error "clock balance: no registers"
-  }
-  return [expr {$total / $count}]
+  return $value
 }
 
-# puts count buffers between a tap buffer and its feeder, beside the tap
-proc pad_input {tap_name count} {
+proc mean_arrival {pins} {
+  if {[llength $pins] == 0} {
+    error "clock balance: no registers"
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# mean arrival at the slice pins and at each tap's registers: the trunk at the wide wires'
+# values up to the tap's input, the tree below it at the layers' own
+proc clock_means {taps slice_pins} {
   set block [ord::get_db_block]
-  set tap [$block findInst $tap_name]
-  set input [$tap findITerm A]
+  clock_trunk_rc
+  estimate_parasitics -placement
+  set means [dict create]
+  dict set means slice_pins [mean_arrival $slice_pins]
+  foreach tap $taps {
+    dict set means $tap [arrival $tap/A]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  foreach tap $taps {
+    set below [expr {[mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]] - [arrival $tap/A]}]
+    dict set means $tap [expr {[dict get $means $tap] + $below}]
+  }
+  return $means
+}
+
+# puts count buffers between a buffer and its feeder, beside it
+proc pad_input {name count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
   set feeder [$input getNet]
-  lassign [$tap getLocation] x y
+  lassign [$inst getLocation] x y
   $input disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set name clk_pad_[incr ::clock_pad_count]
-    set pad [odb::dbInst_create $block $::pad_master $name]
+    set pad [odb::dbInst_create $block $::pad_master clk_pad_[incr ::clock_pad_count]]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $feeder
-    set feeder [odb::dbNet_create $block $name]
+    set feeder [odb::dbNet_create $block [$pad getName]]
     $feeder setSigType CLOCK
     [$pad findITerm Y] connect $feeder
   }
@@ -81,67 +103,55 @@ proc pad_input {tap_name count} {
 set slice_pins [lmap inst [get_cells -filter "ref_name == fxagg_slice"] {string cat [get_full_name $inst] /clk}]
 set taps {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_tap_[a-z]+_[0-9]+$} [$inst getName]]} {
+  if {[regexp {^clk_tap_[a-z]+_[0-9]+(_registers)?$} [$inst getName]]} {
     lappend taps [$inst getName]
   }
 }
 
 set_propagated_clock [all_clocks]
+set unit 15.0
 foreach round {1 2} {
-  estimate_parasitics -placement
-  set pin_mean [mean_arrival $slice_pins]
-  set means [dict create]
-  foreach tap $taps {
-    dict set means $tap [mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]]
-  }
+  set means [clock_means $taps $slice_pins]
+  set pin_mean [dict get $means slice_pins]
+  dict unset means slice_pins
   set target [expr {max($pin_mean + $slice_insertion, [tcl::mathfunc::max {*}[dict values $means]])}]
   puts [format "clock balance round %d: slice pins %.1f ps, target %.1f ps" $round $pin_mean $target]
 
-  # the buffer's delay is taken from the first tap that gets one
-  set unit 15.0
-  if {$round == 2 && [info exists measured_unit]} {
-    set unit $measured_unit
-  }
   set aim [expr {$round == 1 ? 0.8 : 1.0}]
+  set rounding [expr {$round == 1 ? 0.0 : 0.5}]
+  set padded [dict create]
   dict for {tap mean} $means {
-    set count [expr {int(floor(($target - $mean) * $aim / $unit + ($round == 2 ? 0.5 : 0.0)))}]
+    set count [expr {int(floor(($target - $mean) * $aim / $unit + $rounding))}]
     puts [format "  %-20s %7.1f ps, %2d buffers" $tap $mean $count]
     if {$count > 0} {
       pad_input $tap $count
       dict set padded $tap [list $mean $count]
     }
   }
-  set pin_pad [expr {int(floor(($target - $slice_insertion - $pin_mean) * $aim / $unit + ($round == 2 ? 0.5 : 0.0)))}]
+  set pin_pad [expr {int(floor(($target - $slice_insertion - $pin_mean) * $aim / $unit + $rounding))}]
+  puts [format "  %-20s %7.1f ps, %2d buffers" slice_pins $pin_mean $pin_pad]
   if {$pin_pad > 0} {
-    puts [format "  %-20s %7.1f ps, %2d buffers" clk_trunk_1 $pin_mean $pin_pad]
     pad_input clk_trunk_1 $pin_pad
   }
 
-  # delay per buffer from the padded taps
-  if {$round == 1 && [info exists padded]} {
-    estimate_parasitics -placement
+  # delay per buffer, from the taps padded in the first round
+  if {$round == 1 && [dict size $padded] > 0} {
+    set after [clock_means [dict keys $padded] $slice_pins]
     set gains {}
     dict for {tap entry} $padded {
       lassign $entry before count
-      set after [mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]]
-      lappend gains [expr {($after - $before) / $count}]
+      lappend gains [expr {([dict get $after $tap] - $before) / $count}]
     }
-    set measured_unit [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-    puts [format "clock balance: %.1f ps per buffer" $measured_unit]
-    unset padded
+    set unit [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    puts [format "clock balance: %.1f ps per buffer" $unit]
   }
 }
 
 global_connect
 detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
-estimate_parasitics -placement
-set pin_mean [mean_arrival $slice_pins]
-set low 1e9
-set high -1e9
-foreach tap $taps {
-  set mean [mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]]
-  set low [expr {min($low, $mean)}]
-  set high [expr {max($high, $mean)}]
-}
+set means [clock_means $taps $slice_pins]
+set pin_mean [dict get $means slice_pins]
+dict unset means slice_pins
 puts [format "clock balance: slice pins %.1f ps, registers' tap means %.1f to %.1f ps, aim %.1f ps" \
-  $pin_mean $low $high [expr {$pin_mean + $slice_insertion}]]
+  $pin_mean [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+  [expr {$pin_mean + $slice_insertion}]]

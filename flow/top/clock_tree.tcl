@@ -30,6 +30,20 @@ foreach iterm [concat $slice_pins $register_pins] {
   $iterm disconnect
 }
 
+# The estimates price a clock trunk by its layers, whatever its rule's width, so the trunk's
+# delay is estimated with the layers set to the wide wires' values: resistance scaled by the
+# widths, capacitance taken 1.4 times the minimum width's for the wider plate.
+proc clock_trunk_rc {} {
+  foreach {layer resistance capacitance width} {
+    M4 2.03083E-02 1.89434E-01 0.024 M5 1.93005E-02 1.71593E-01 0.024
+    M6 1.18619E-02 1.76146E-01 0.032 M7 1.25311E-02 1.47030E-01 0.032
+  } {
+    set wide [expr {$layer in {M4 M5} ? 0.12 : 0.16}]
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $width / $wide}] \
+      -capacitance [expr {$capacitance * 1.4}]
+  }
+}
+
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -88,8 +102,8 @@ set middle_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 set west_h [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_h [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 
-# A line of buffers along waypoints, one at least every 100 um, since a longer run of M6 or M7
-# at the minimum width slews past 150 ps at the slow corner. Returns the last buffer's net.
+# A line of buffers along waypoints, one at least every 250 um on the wide trunk rule below.
+# Returns the last buffer's net.
 proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
   upvar 1 line_nets line_nets
   set net $input_net
@@ -114,7 +128,9 @@ proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
   return $net
 }
 
-set ::clock_step 100.0
+if {![info exists ::clock_step]} {
+  set ::clock_step 250.0
+}
 set line_nets {}
 set root [clock_buffer clk_root BUFx24_ASAP7_75t_L 4.0 [expr {$die_height - 8.0}] $clock_net]
 lappend line_nets $root
@@ -138,14 +154,17 @@ foreach iterm $slice_pins {
   $iterm connect [lindex $column_nets $index]
 }
 
-# register distribution: down the west column and along the south margin, along the north
-# margin and down the east column, and along the channel, with a tap for each region of
-# registers
+# register distribution: down the west column, along the north margin, and along the channel
+# on to the east column, with a tap for each region of registers; the south margin's taps hang
+# from the channel's, over the south slices on M7, since no row lies between
+# Each region has two taps, one for its clock gates and one for its ungated registers, since
+# the tree builder balances neither against the other and a gate's tree is the deeper.
 set taps {}
 proc clock_tap {name x y feeder} {
   upvar 1 taps taps
-  set net [clock_buffer clk_tap_$name BUFx12f_ASAP7_75t_L $x $y $feeder]
-  lappend taps [list $net $x $y]
+  set gates [clock_buffer clk_tap_$name BUFx12f_ASAP7_75t_L $x $y $feeder]
+  set registers [clock_buffer clk_tap_${name}_registers BUFx12f_ASAP7_75t_L [expr {$x + 2.0}] $y $feeder]
+  lappend taps [list $gates $x $y $registers]
 }
 set top_y [expr {$die_height - 12.0}]
 set x 8.0
@@ -158,13 +177,6 @@ foreach index {0 1 2} fraction {0.65 0.42 0.2} {
   set x $west_x
   set y $next_y
 }
-foreach index {0 1 2 3} {
-  set next_x [lindex $columns $index]
-  set feed [clock_line clk_feed_south_$index $feed [list [list $x $y] [list $x $south_y] [list $next_x $south_y]]]
-  clock_tap south_$index $next_x $south_y $feed
-  set x $next_x
-  set y $south_y
-}
 set x 8.0
 set y $top_y
 set feed $root
@@ -175,10 +187,6 @@ foreach index {0 1 2 3} {
   set x $next_x
   set y $north_y
 }
-set feed [clock_line clk_feed_east $feed [list [list $x $y] [list $east_x $y] [list $east_x [expr {$die_height * 0.72}]]]]
-clock_tap east_0 $east_x [expr {$die_height * 0.72}] $feed
-set feed [clock_line clk_feed_east_low $feed [list [list $east_x [expr {$die_height * 0.72}]] [list $east_x [expr {$die_height * 0.25}]]]]
-clock_tap east_1 $east_x [expr {$die_height * 0.25}] $feed
 set points [list [list 8.0 $top_y] [list $west_x $channel_y]]
 set feed $root
 foreach index {0 1 2 3} {
@@ -186,19 +194,27 @@ foreach index {0 1 2 3} {
   lappend points [list $next_x $channel_y]
   set feed [clock_line clk_feed_channel_$index $feed $points]
   clock_tap channel_$index $next_x $channel_y $feed
+  set drop [clock_buffer clk_feed_south_$index BUFx16f_ASAP7_75t_L [expr {$next_x + 3.0}] $channel_y $feed]
+  lappend line_nets $drop
+  clock_tap south_$index $next_x $south_y $drop
   set points [list [list $next_x $channel_y]]
 }
+set feed [clock_line clk_feed_east $feed [list [list $next_x $channel_y] [list $east_x $channel_y]]]
+foreach index {0 1} fraction {0.72 0.25} {
+  set next_y [expr {$die_height * $fraction}]
+  set tap_feed [clock_line clk_feed_east_$index $feed [list [list $east_x $channel_y] [list $east_x $next_y]]]
+  clock_tap east_$index $east_x $next_y $tap_feed
+}
 
-# each register goes to the nearest tap
-proc nearest_tap {x y} {
+proc nearest_tap {x y {kind gates}} {
   upvar 1 taps taps
   set best ""
   set best_distance 1e9
   foreach tap $taps {
-    lassign $tap net tap_x tap_y
+    lassign $tap gates tap_x tap_y registers
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best [set $kind]
       set best_distance $distance
     }
   }
@@ -211,6 +227,17 @@ proc iterm_position {iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_position $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # A clock gate whose registers lie in several regions is cloned, one copy beside each region's
 # registers on that region's tap, because synthesis gives one gate to an enable however far
 # its registers spread, and a gate's tree can't be balanced against the taps' own.
@@ -218,7 +245,7 @@ set clones 0
 foreach iterm $register_pins {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} {
-    $iterm connect [nearest_tap {*}[iterm_position $iterm]]
+    $iterm connect [nearest_tap {*}[iterm_position $iterm] registers]
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -242,6 +269,9 @@ foreach iterm $register_pins {
   $iterm connect $largest
   dict for {tap sinks} $groups {
     if {$tap eq $largest} {
+      lassign [centroid $sinks] x y
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
       continue
     }
     set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_[incr clones]]
@@ -252,32 +282,43 @@ foreach iterm $register_pins {
     set net [odb::dbNet_create $block [$clone getName]]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
-    set sum_x 0.0
-    set sum_y 0.0
+    lassign [centroid $sinks] x y
     foreach sink $sinks {
-      lassign [iterm_position $sink] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
       $sink disconnect
       $sink connect $net
     }
-    $clone setLocation [expr {round($sum_x / [llength $sinks] * $dbu)}] [expr {round($sum_y / [llength $sinks] * $dbu)}]
+    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $clone setPlacementStatus PLACED
   }
 }
 puts "clock tree: $clones clock gates cloned into the regions of their registers"
 
-# trunk and feeders at double spacing on the upper layers
-create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.024 M6:M7 0.032}
+# Trunk and feeders on wide wires at double spacing. The width tables of M4 to M7 allow no
+# double width, so they take the next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7,
+# about a fifth of the minimum width's resistance.
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.12 M6:M7 0.16}
 foreach net $line_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set ::clock_trunk_nets [lmap net $line_nets {$net getName}]
-set ::clock_tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
+# taps left without a register are taken out
+set loaded {}
+foreach tap $taps {
+  foreach net [list [lindex $tap 0] [lindex $tap 3]] {
+    if {[llength [$net getITerms]] > 1} {
+      lappend loaded $net
+    } else {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $driver
+    }
+  }
+}
+set ::clock_tap_nets [lmap net $loaded {$net getName}]
 
 # the tree builder serves the taps, the nets behind their clock gates and hclk, and leaves the
 # trunk and feeders as they are
-set queue [lmap tap $taps {lindex $tap 0}]
+set queue $loaded
 lappend queue [[$block findBTerm hclk] getNet]
 set ::clock_cts_nets {}
 for {set index 0} {$index < [llength $queue]} {incr index} {
