@@ -85,7 +85,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - The M7 power vias in the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires. With a branch register for each column held beside the slice pins, the global route of the placed top overflowed in the channel. Its busiest cut carried 618 nets on 654 free tracks of M2, M4 and M6 (94%, or 126% of the 75% that routing may fill).
      - The broadcast goes in two beats over a 136-bit trunk, at one cycle of first-book latency. The high half waits beside the trunk register in the west column, and each column's branch register is loaded one half a beat.
      - the top's global route, runs/top_congestion_dr12.rst
-     - open: the RTL sends two beats and passes the bench at both levels, and the global route is to be rerun on its netlist
+     - closed: the global route of the two-beat netlist leaves the channel's busiest cut at 308 of 654 free tracks (47%) and no gcell edge short of a track (commit 191229a)
    * - R2-1
      - serious
      - Every level above about 1.05 million USD (2^20) was dropped for every taker, because its 20-bit notional saturated to all ones, which the screen treats as unpriced.

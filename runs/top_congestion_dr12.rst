@@ -1,13 +1,47 @@
 Broadcast in the middle channel (DR12)
 ======================================
 
+The middle channel between the two slice rows carries the broadcast from the west column to
+the four column branch registers. The first run of this record, on the first placement, found
+it within its tracks in one beat. Once the branch registers were held beside the slice pins,
+the channel overflowed (618 nets on 654 free tracks at the busiest cut), and the broadcast was
+moved to two beats of 136 bits, as the specification's fallback allows. The rerun below, on
+that netlist, closes the channel.
+
+Two-beat rerun
+--------------
+
+``flow/top/congestion.tcl`` on the placed top at commit 191229a (the broadcast in two beats,
+the fill port queue and the six-stage normalizer), placed on the slice's placed abstract with
+4 threads, in a scratch build folder. The same settings as below: signals on M2 to M7, the
+platform's 25% reserve, the clock left out.
+
+======================================= ===================== =====================
+Figure                                  one beat (run 21)     two beats (191229a)
+======================================= ===================== =====================
+gcell edges over the 25% reserve        69,326                170
+gcell edges short of a track            some                  none
+busiest cut across the channel          618 of 654 (94%)      308 of 654 (47%)
+======================================= ===================== =====================
+
+::
+
+  [INFO GRT-9010] 170 gcell edges exceed the adjusted capacity by 170 tracks; all have free tracks.
+  channel: busiest cut at x 437.0 um: 308 nets on 654 free tracks of M2, M4 and M6 (47%, 63% of the 75% that routing may fill)
+
+The one-beat figures are from the same script on run 21's placement (top_place.rst). The
+picture below is from the first run, not from either of these.
+
+First run
+---------
+
 The placed top was routed globally, with the grid and its vias in, to decide whether the
 272-bit broadcast fits the 12 um middle channel in one beat. It does. The global route leaves
 no gcell edge short of a track, and the busiest cut across the channel uses 59% of its free
 horizontal tracks. The broadcast stays in one beat.
 
 What ran
---------
+~~~~~~~~
 
 ``make top-congestion`` routes ``build/fxagg/placed.odb`` globally with
 ``flow/top/congestion.tcl``: signals on M2 to M7, the platform's 25% reserve on every layer,
@@ -19,7 +53,7 @@ slice abstract of the slice flow (208.656 x 199.8 um), whose 272 broadcast pins 
 over 178 um of the inner edge on M5.
 
 Results
--------
+~~~~~~~
 
 Global route, from the router's final report:
 
@@ -70,7 +104,7 @@ A broadcast in two beats of 136 bits would free about 136 tracks at every cut an
 busiest cut to about 250 nets, 38% of its free tracks. It is not needed.
 
 Channel closed to placement
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan closes the middle channel to cells at global placement with a soft blockage,
 which legalization and repair may still fill. Without it the placer filled the channel with
@@ -91,7 +125,7 @@ the north row's read-back and memory test flags, about 180 nets, through the cha
 east column. The floorplan sets no region, and top signals may cross the slices on M7.
 
 Picture
--------
+~~~~~~~
 
 .. image:: top_congestion_dr12.png
 
@@ -103,7 +137,7 @@ places are in the margins along the slices' outer edges, where the book chains a
 buses run, as the tightest gcell of the global route also shows.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The clock tree is not in. Its H-tree runs in this channel on double-width, double-spaced M6
   and M7 and will take some M6 tracks.
