@@ -187,12 +187,19 @@ broadcast              pipelined 272-bit trunk along the middle channel to all e
 fill router            port register of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
 AHB bridge             AHB-Lite slave on ``hclk``, request and acknowledge crossing into the core domain
 configuration          core-domain registers for rates, markups, credit access, BIST control and status
-book chains (2)        one per row, round robin over the four book FIFOs of the row
+book chains (2)        one per row, weighted round robin over the four book FIFOs of the row, with an offer buffer on each slice's book port
 book egress            port registers and skid buffers of ``bk0`` (north row) and ``bk1`` (south row)
 reset control          core reset synchronizer, registered reset distribution with equal latency to the slices, memory-clear sequencing
 ====================== ==========================================================
 
 Slices are not in lockstep, because each book port can hold its own row. The top sends an update only when the update registers of all eight slices are free, and sends it to all eight on the same edge. A fill is sent to slice ``taker[7:5]`` only while the top holds a fill credit for that slice. Each slice returns a credit (``fil_credit``) when a fill slot frees.
+
+Book chains
+-----------
+
+Each row has a chain of four nodes, one beside each slice, from west to east, and the east node feeds the egress. A node buffers two books (main and spare) and loads one a cycle, either the book of its own slice or the main book of its west neighbour. Node ``k`` of a row takes one book of its own slice for every ``k`` books that it passes from the west, and takes its own book at once when the west offers none, so each slice of a busy row gets a quarter of the port. The node writes the slice number into taker bits [7:5] as the book enters.
+
+A slice's book first enters an offer buffer of two entries at its node, and the node arbitrates on the head of that buffer. ``bk_valid`` leaves the slice about 280 ps into the cycle (the slice's clock insertion and its output path), and neighbouring nodes stand up to 200 um apart, so a choice made on ``bk_valid`` in the same cycle did not fit the period at the slow corner. With the buffer, ``bk_valid`` reaches only the buffer's own registers and clock-gate enables, ``bk_ready`` is the buffer's ready register, and the ready that a node returns to its west neighbour is formed from registers of the two nodes. The buffer adds one cycle to the first-book latency and keeps the rate of one book a cycle per node. The chain is empty when every main, spare and offer entry is empty.
 
 Performance budgets
 ===================
@@ -221,11 +228,12 @@ sort of each provider's levels                1      21
 tournament                                    2      23
 running merge                                 1      24
 book FIFO                                     1      25
-row chain, egress register                    2      27
-total                                         27
+offer buffer at the chain node                1      26
+row chain, egress register                    2      28
+total                                         28
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 5 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 34 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 4 cycles are spare. The normalizer takes five stages, two more than planned. Its multiplier is split into a carry-save stage for each part of five size bits, a carry-save stage across the parts and a carry-propagate stage with the leading-one detection, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The rebuild of taker pair k reads provider step c on edge 9 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 35 against a bound of 40. A two-beat broadcast (see Floorplan) would add one cycle. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------

@@ -21,6 +21,14 @@ module fxagg_book_chain
 
   localparam int NODES = 4;
 
+  // the offer register leaves out the slice bits, which the node fills in
+  localparam int OFFER_W = BOOK_W - 3;
+
+  logic [NODES-1:0]              offer_valid;
+  logic [NODES-1:0][OFFER_W-1:0] offer_data;
+  logic [NODES-1:0]              offer_empty;
+  logic [NODES-1:0]              local_turn;
+
   logic [NODES-1:0]              main_valid;
   logic [NODES-1:0][BOOK_W-1:0]  main_data;
   logic [NODES-1:0]              spare_valid;
@@ -29,7 +37,6 @@ module fxagg_book_chain
   logic [NODES-1:0][1:0]         passed;
 
   logic [NODES-1:0]              up_valid;
-  logic [NODES-1:0]              up_valid_next;
   logic [NODES-1:0][BOOK_W-1:0]  up_data;
   logic [NODES-1:0]              next_ready;
   logic [NODES-1:0]              local_take;
@@ -42,7 +49,6 @@ module fxagg_book_chain
   logic [NODES-1:0]              main_valid_next;
   logic [NODES-1:0]              spare_valid_next;
   logic [NODES-1:0][1:0]         passed_next;
-  logic [NODES-1:0]              ready_next;
 
   for (genvar k = 0; k < NODES; k++) begin : g_node
     localparam logic [2:0] SLICE = 3'(NODES*ROW + k);
@@ -51,14 +57,31 @@ module fxagg_book_chain
     logic main_clk;
     logic spare_clk;
 
+    // The slice's book goes into a skid buffer beside the node before any arbitration.
+    // bk_valid leaves the slice late, so it reaches only this buffer's own registers and
+    // bk_ready is the buffer's ready flop.
+    fxagg_skid #(
+      .WIDTH (OFFER_W)
+    ) u_offer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .open      (1'b1),
+      .in_valid  (bk_valid[k]),
+      .in_ready  (bk_ready[k]),
+      .in_data   ({bk_data[k][BOOK_W-1:8], bk_data[k][4:0]}),
+      .out_valid (offer_valid[k]),
+      .out_ready (local_turn[k]),
+      .out_data  (offer_data[k]),
+      .empty     (offer_empty[k])
+    );
+
     // each node takes from its west neighbour, the east node feeds the egress
     if (k == 0) begin : g_first
       assign up_valid[k] = 1'b0;
-      assign up_valid_next[k] = 1'b0;
       assign up_data[k] = '0;
     end else begin : g_inner
       assign up_valid[k] = main_valid[k-1];
-      assign up_valid_next[k] = main_valid_next[k-1];
       assign up_data[k] = main_data[k-1];
     end
 
@@ -68,11 +91,12 @@ module fxagg_book_chain
       assign next_ready[k] = up_take[k+1];
     end
 
-    // bk_ready is a register, so a local book always finds the input free
-    assign local_take[k] = bk_ready[k] && bk_valid[k];
+    // weighted round robin on registered state, one local book for every k passed from the west
+    assign local_turn[k] = in_ready[k] && (passed[k] == SHARE || !up_valid[k]);
+    assign local_take[k] = offer_valid[k] && local_turn[k];
     assign up_take[k] = up_valid[k] && in_ready[k] && !local_take[k];
     assign push[k] = local_take[k] || up_take[k];
-    assign push_data[k] = local_take[k] ? {bk_data[k][BOOK_W-1:8], SLICE, bk_data[k][4:0]} : up_data[k];
+    assign push_data[k] = local_take[k] ? {offer_data[k][OFFER_W-1:5], SLICE, offer_data[k][4:0]} : up_data[k];
     assign pop[k] = main_valid[k] && next_ready[k];
 
     assign main_load[k] = (push[k] && (!main_valid[k] || pop[k])) || (spare_valid[k] && pop[k]);
@@ -80,7 +104,6 @@ module fxagg_book_chain
     assign main_valid_next[k] = spare_valid[k] || push[k] || (main_valid[k] && !pop[k]);
     assign spare_valid_next[k] = spare_valid[k] ? !pop[k] : spare_load[k];
 
-    // weighted round robin, one local book for every k passed from the west
     always_comb begin
       passed_next[k] = passed[k];
       if (local_take[k]) begin
@@ -90,21 +113,17 @@ module fxagg_book_chain
       end
     end
 
-    assign ready_next[k] = !spare_valid_next[k] && (passed_next[k] == SHARE || !up_valid_next[k]);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         main_valid[k] <= 1'b0;
         spare_valid[k] <= 1'b0;
         in_ready[k] <= 1'b0;
         passed[k] <= '0;
-        bk_ready[k] <= 1'b0;
       end else begin
         main_valid[k] <= main_valid_next[k];
         spare_valid[k] <= spare_valid_next[k];
         in_ready[k] <= !spare_valid_next[k];
         passed[k] <= passed_next[k];
-        bk_ready[k] <= ready_next[k];
       end
     end
 
@@ -132,10 +151,17 @@ module fxagg_book_chain
 
     assert property (@(posedge clk) disable iff (!rst_n) !(push[k] && spare_valid[k]))
       else $error("book chain node written while full");
+
+    assert property (@(posedge clk) disable iff (!rst_n) passed[k] <= SHARE)
+      else $error("book chain node passed more than its share");
+
+    // a waiting local book lets at most SHARE books from the west pass
+    assert property (@(posedge clk) disable iff (!rst_n) offer_valid[k] && up_take[k] |-> passed[k] != SHARE)
+      else $error("book chain node passed a book over its share");
   end
 
   assign out_valid = main_valid[NODES-1];
   assign out_data = main_data[NODES-1];
-  assign empty = main_valid == '0 && spare_valid == '0;
+  assign empty = main_valid == '0 && spare_valid == '0 && offer_empty == '1;
 
 endmodule
