@@ -8,9 +8,9 @@ package fxagg_tb_pkg;
   // it as a lower bound, which stays safe if the top's pipeline grows. The latency run finds the
   // actual edge from the measured first-book latency less BOOK_AFTER_READ, which the slice and
   // the egress fix (seven more reads, macro and forwarding 3, screen to merge 5, book FIFO 1,
-  // row chain and egress register 2).
+  // offer register, row chain and egress register 3).
   localparam int READ_OFFSET = 8;
-  localparam int BOOK_AFTER_READ = 18;
+  localparam int BOOK_AFTER_READ = 19;
   localparam int FILL_VISIBLE = 6;
 
   localparam int SLOTS = 32;
