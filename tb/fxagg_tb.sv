@@ -1218,15 +1218,17 @@ module fxagg_tb;
 
   // A taker pair's first read reserves its two book FIFO entries only while two are free, and the
   // FIFO holds four taker pairs, so a short hold of both book ports in a rebuild leaves every read
-  // on schedule. The FIFOs ride out a hold of up to 10 cycles here, and one entry less of room
-  // would delay reads after 7, so the ports are held for 9. The last eight taker pairs go in turn
-  // to slices 0, 3 and 7, and each gets a fill one cycle too late for its read, which a read
-  // delayed by a single cycle would see.
+  // on schedule. With the book chain's offer buffers the FIFOs ride out a hold of up to 16 cycles
+  // here, and one entry less of room in slice 7 delays reads from a hold of 12, so the ports are
+  // held for 14. The last eight taker pairs go in turn to slices 0, 3 and 7, and each gets a fill
+  // one cycle too late for its read, which a read delayed by a single cycle would see.
   task automatic stall_keeps_schedule(bit [4:0] provider, int read_offset, int visible);
     int slices [3];
+    int hold;
     longint planned;
     longint accepted;
     slices = '{0, 3, 7};
+    hold = 14;
     drain();
     for (int pair = 8; pair < 16; pair++)
       post_credit(32 * slices[pair % 3] + 2 * pair, provider, pack_credit(28'd1000, 3'd0, 1'b1));
@@ -1248,14 +1250,14 @@ module fxagg_tb;
       @(negedge clk);
     stall_mode[0] = 1;
     stall_mode[1] = 1;
-    wait_cycles(9);
+    wait_cycles(hold);
     stall_mode[0] = 0;
     stall_mode[1] = 0;
     drain();
     for (int pair = 8; pair < 16; pair++)
       if (book_count(32 * slices[pair % 3] + 2 * pair) != 1)
-        fail($sformatf("slice %0d read taker pair %0d after its edge, once both book ports were held for 9 cycles",
-                       slices[pair % 3], pair));
+        fail($sformatf("slice %0d read taker pair %0d after its edge, once both book ports were held for %0d cycles",
+                       slices[pair % 3], pair, hold));
   endtask
 
   // traffic with credit changes in flight
