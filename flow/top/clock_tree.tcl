@@ -238,60 +238,30 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# A clock gate whose registers lie in several regions is cloned, one copy beside each region's
-# registers on that region's tap, because synthesis gives one gate to an enable however far
-# its registers spread, and a gate's tree can't be balanced against the taps' own.
-set clones 0
+# A clock gate stands at the centre of its registers, on the tap nearest to it. Gates cloned
+# into each region of their registers gave as even a tree, but their enables then crossed the
+# die (setup 17 ps worse after the tree's repair).
 foreach iterm $register_pins {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} {
     $iterm connect [nearest_tap {*}[iterm_position $iterm] registers]
     continue
   }
-  set gated [[$inst findITerm GCLK] getNet]
-  set groups [dict create]
-  foreach sink [$gated getITerms] {
-    if {![$sink isInputSignal]} {
-      continue
-    }
-    dict lappend groups [nearest_tap {*}[iterm_position $sink]] $sink
-  }
-  set largest ""
-  dict for {tap sinks} $groups {
-    if {$largest eq "" || [llength $sinks] > [llength [dict get $groups $largest]]} {
-      set largest $tap
+  set sinks {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks $sink
     }
   }
-  if {$largest eq ""} {
-    $iterm connect [nearest_tap {*}[iterm_position $iterm]]
-    continue
-  }
-  $iterm connect $largest
-  dict for {tap sinks} $groups {
-    if {$tap eq $largest} {
-      lassign [centroid $sinks] x y
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
-      continue
-    }
-    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_[incr clones]]
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$clone findITerm CLK] connect $tap
-    set net [odb::dbNet_create $block [$clone getName]]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
+  if {[llength $sinks] > 0} {
     lassign [centroid $sinks] x y
-    foreach sink $sinks {
-      $sink disconnect
-      $sink connect $net
-    }
-    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $clone setPlacementStatus PLACED
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  } else {
+    lassign [iterm_position $iterm] x y
   }
+  $iterm connect [nearest_tap $x $y]
 }
-puts "clock tree: $clones clock gates cloned into the regions of their registers"
 
 # Trunk and feeders on wide wires at double spacing. The width tables of M4 to M7 allow no
 # double width, so they take the next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7,
