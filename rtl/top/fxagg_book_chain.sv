@@ -130,8 +130,14 @@ module fxagg_book_chain
       spare_data[k] <= push_data[k];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[k] && spare_valid[k]))
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push[k] && spare_valid[k]))
       else $error("book chain node written while full");
+`endif
   end
 
   assign out_valid = main_valid[NODES-1];

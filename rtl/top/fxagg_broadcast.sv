@@ -105,13 +105,19 @@ module fxagg_broadcast
   // copy of theirs kept here
   assign empty = !trunk_valid && !branch_any && busy == '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) branch_any == (branch_valid != '0))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) branch_any == (branch_valid != '0))
     else $error("broadcast branch flag apart from its registers");
 
-  assert property (@(posedge clk) disable iff (!rst_n) ready == (busy == '0))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ready == (busy == '0))
     else $error("broadcast ready apart from its busy flags");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (release_far & ~busy) == '0)
     else $error("update released by a slice that holds none");
+`endif
 
 endmodule

@@ -431,8 +431,15 @@ module fxagg_config
 
   assign bist_start = start_far;
 
-  assert property (@(posedge clk) disable iff (!rst_n) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) middle_any == (middle_valid != '0) && far_any == (far_valid != '0))
     else $error("configuration bus flags apart from its stages");
+`endif
+
   assign bist_check = check_far;
 
   always_ff @(posedge clk) begin

@@ -164,15 +164,21 @@ module fxagg_fill_router
   // dispatch in step with them
   assign empty = port_empty && !sent_any && !near_any && !far_any && credits_full;
 
-  assert property (@(posedge clk) disable iff (!rst_n) near_any == (near_valid != '0) && far_any == (far_valid != '0))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) near_any == (near_valid != '0) && far_any == (far_valid != '0))
     else $error("fill bus flags apart from its stages");
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) slot_free[s] == (credit[s] != '0))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) slot_free[s] == (credit[s] != '0))
       else $error("fill slot flag apart from its count");
 
-    assert property (@(posedge clk) disable iff (!rst_n) credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credit[s] <= CREDIT_COUNT_W'(FILL_SLOTS))
       else $error("fill credit returned twice");
   end
+`endif
 
 endmodule

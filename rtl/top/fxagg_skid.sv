@@ -76,7 +76,13 @@ module fxagg_skid #(
 
   assign empty = !out_valid && !spare_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && spare_valid))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && spare_valid))
     else $error("skid buffer written while full");
+`endif
 
 endmodule
