@@ -119,9 +119,15 @@ module fxagg_book_fifo
 
   assign bk_data = {head_levels, 6'd0, head_sequence, head_count, head_side, head_pair, 3'd0, head_taker_pair, read_ptr[0]};
 
-  assert property (@(posedge clk) disable iff (!rst_n) reserve |-> room)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) reserve |-> room)
     else $error("book reservation without room");
-  assert property (@(posedge clk) disable iff (!rst_n) write |-> stored <= COUNT_W'(BOOK_FIFO_DEPTH - 2))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write |-> stored <= COUNT_W'(BOOK_FIFO_DEPTH - 2))
     else $error("book written into a full queue");
+`endif
 
 endmodule

@@ -349,8 +349,14 @@ module fxagg_credit_entries
   assign op_done = op_state == OP_DONE;
   assign idle = entry_valid == '0 && !merge_valid && op_state == OP_IDLE;
 
-  assert property (@(posedge clk) disable iff (!rst_n) op_valid |-> op_state == OP_IDLE || op_state == OP_DONE);
-  assert property (@(posedge clk) disable iff (!rst_n) (freeing & (merge_hit | merge_alloc)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) source_valid |-> $onehot0(lookup_hit));
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) op_valid |-> op_state == OP_IDLE || op_state == OP_DONE);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (freeing & (merge_hit | merge_alloc)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) source_valid |-> $onehot0(lookup_hit));
+`endif
 
 endmodule

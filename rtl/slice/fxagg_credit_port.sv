@@ -212,7 +212,13 @@ module fxagg_credit_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rebuild_hit));
-  assert property (@(posedge clk) disable iff (!rst_n) (free & (s1_match | s2_match)) == '0);
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(rebuild_hit));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (free & (s1_match | s2_match)) == '0);
+`endif
 
 endmodule

@@ -68,7 +68,13 @@ module fxagg_fill_queue
     $error("FILL_SLOTS must be a power of two");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != (PTR_W+1)'(FILL_SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> count != (PTR_W+1)'(FILL_SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_take |-> head_valid);
+`endif
 
 endmodule

@@ -188,6 +188,12 @@ module fxagg_sequencer
     $error("PROVIDERS_PER_CYCLE must be 2 or 4");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) upd_take |-> upd_waiting);
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) upd_take |-> upd_waiting);
+`endif
 
 endmodule

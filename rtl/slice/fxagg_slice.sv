@@ -419,9 +419,15 @@ module fxagg_slice
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) cr_valid == lane_valid[CREDIT_LATENCY-1])
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cr_valid == lane_valid[CREDIT_LATENCY-1])
     else $error("credit words out of step with the rebuild reads");
-  assert property (@(posedge clk) disable iff (!rst_n) lane_book_valid[0] == lane_book_valid[1])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lane_book_valid[0] == lane_book_valid[1])
     else $error("lanes out of step");
+`endif
 
 endmodule

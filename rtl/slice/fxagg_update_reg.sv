@@ -42,9 +42,15 @@ module fxagg_update_reg
     data <= load_data;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(load && held))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(load && held))
     else $error("update loaded while the register is held");
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_update && !taken))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(release_update && !taken))
     else $error("update released before its rebuild started");
+`endif
 
 endmodule
