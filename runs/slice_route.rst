@@ -178,18 +178,49 @@ stand at the outer end of the spines, where the M5 straps run at the sparse spin
 with straps of its own over the credit SRAMs is the fix, at the cost of a new floorplan and
 layout. It stands in the pending list.
 
-The gate-level runs fail at time 0 on the synthesized netlist as on the final one. The top's
-broadcast check that no slice releases an update it does not hold fires on the netlists'
-random and all-ones start, before the bench's reset takes hold, while the same bench passes on
-the RTL. The failure lies in the bench's start and not in the layout, and it stands in the
-pending list.
+The gate-level runs failed at time 0 on the synthesized netlist as on the final one. The top's
+reset copies in the reset control are registers without a reset, so from the random and all-ones
+starts they read deasserted for the first few edges, and ``disable iff (!rst_n)`` let the top's
+RTL checks fire before the bench's reset reached them. The broadcast's check that no slice
+releases an update it does not hold fired first, and the configuration bus and skid checks on
+other starts. The layout was not at fault, and the RTL bench fails the same way when it is started
+from random values.
+
+Each module's assertions now wait until the module has taken its reset low at two edges in a
+row. A single low at the first edge can be the start value of one copy, while the second low has
+passed the common stage and reaches every copy on the same edge. The guard is simulation-only
+code beside the assertions, and the properties are otherwise unchanged. A fault planted in the
+broadcast's busy flags still fired its check 370 ns after reset from the zero, random and
+all-ones starts.
+
+``signoff run signoff/fxagg_slice.toml --only lock,gatesim -j 3`` on the same netlists, at
+00c5bbc:
+
+::
+
+    FAIL  gatesim      22 of 23 items passed, 3556 s
+            fail pending/*: nothing fails under the pending row fxagg_slice:gatesim: remove the row
+
+All 88 simulations (22 runs from four starts each) ended in BENCH PASS. The row was then
+removed from the pending list, and the check was not run again after that.
+
+============================== ================ ================
+Gate-level runs                Before           After
+============================== ================ ================
+Synthesized netlist            0 of 11          11 of 11
+Final netlist                  0 of 11          11 of 11
+First failure                  time 0           none
+============================== ================ ================
 
 Not checked
 -----------
 
 * Mutants failed only on a pending row for mutants that the list has since dropped; the
   mutants themselves met their bars. With the pending list as committed, the run's misses are
-  gatesim and ir, both listed.
+  gatesim and ir, both listed. Every gatesim run has since passed in a run of its own, and its
+  row left the list.
+* The full sign-off was not run again after the assertion guard, nor was the top's gate-level
+  check, where the slices run as RTL behind the same guard.
 * The specification still gives the spines as 69.8 um wide and the edge strips as 14.8 um; the
   macro gaps made them 69.55 and 14.56 um.
 
