@@ -149,15 +149,21 @@ module fxagg_book_chain
       spare_data[k] <= push_data[k];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(push[k] && spare_valid[k]))
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push[k] && spare_valid[k]))
       else $error("book chain node written while full");
 
-    assert property (@(posedge clk) disable iff (!rst_n) passed[k] <= SHARE)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) passed[k] <= SHARE)
       else $error("book chain node passed more than its share");
 
     // a waiting local book lets at most SHARE books from the west pass
-    assert property (@(posedge clk) disable iff (!rst_n) offer_valid[k] && up_take[k] |-> passed[k] != SHARE)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) offer_valid[k] && up_take[k] |-> passed[k] != SHARE)
       else $error("book chain node passed a book over its share");
+`endif
   end
 
   assign out_valid = main_valid[NODES-1];

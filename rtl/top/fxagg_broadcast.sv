@@ -140,21 +140,27 @@ module fxagg_broadcast
   // copy of theirs kept here
   assign empty = !trunk_low && !trunk_high && !branch_any && busy == '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) branch_any == (branch_valid != '0))
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) branch_any == (branch_valid != '0))
     else $error("broadcast branch flag apart from its registers");
 
-  assert property (@(posedge clk) disable iff (!rst_n) ready == (busy == '0))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ready == (busy == '0))
     else $error("broadcast ready apart from its busy flags");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (release_far & ~busy) == '0)
     else $error("update released by a slice that holds none");
 
   // Ready stays low from a send until every slice has released that update, which it can do only
   // after both beats, so the busy flags alone keep the hold register from being overwritten.
-  assert property (@(posedge clk) disable iff (!rst_n) !(send && trunk_low))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(send && trunk_low))
     else $error("update sent before the high half of the one before left the hold register");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(trunk_low || trunk_high || branch_any) || busy == '1)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(trunk_low || trunk_high || branch_any) || busy == '1)
     else $error("update released by a slice before both beats reached it");
+`endif
 
 endmodule

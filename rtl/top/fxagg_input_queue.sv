@@ -122,16 +122,22 @@ module fxagg_input_queue #(
   assign out_data = entry[0];
   assign empty = !push && !valid[0];
 
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> room_before[1])
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> room_before[1])
     else $error("input queue took a fill that no room flag allowed");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && valid[DEPTH-1]))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && valid[DEPTH-1]))
     else $error("input queue written while full");
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_ready |-> room_before[0])
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_ready |-> room_before[0])
     else $error("input queue ready without the room decided for it");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (DEPTH'(valid + 1'b1) & valid) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (DEPTH'(valid + 1'b1) & valid) == '0)
     else $error("input queue entries not packed at the head");
+`endif
 
 endmodule

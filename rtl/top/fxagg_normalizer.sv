@@ -73,8 +73,14 @@ module fxagg_normalizer
     rate_rdata <= rate_valid[read_index] ? rate[read_index] : '0;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) rate_fetch |-> read_index == rate_index)
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  fxagg_reset_seen u_reset_seen (.clk(clk), .rst_n(rst_n), .seen(reset_seen));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) rate_fetch |-> read_index == rate_index)
     else $error("rate table read before the index copy settled");
+`endif
 
   // pipeline control
   logic advance;
