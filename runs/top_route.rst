@@ -25,42 +25,48 @@ skew opened.
 Own clock tree (DR9)
 --------------------
 
-The plan's tree is now built by ``flow/top/clock_tree.tcl`` before the tree builder runs. The
-clock pin at the northwest corner feeds LVT buffers (BUFx16f) every 100 um: a trunk down the
-west column and along the channel to an H whose four ends drive the two slices of each column,
-and feeders down the west column and along the south margin, along the north margin and down
-the east column, and along the channel, to 17 region taps. The tree builder serves only the
-taps, the nets behind their clock gates and ``hclk``. ``flow/top/clock_balance.tcl`` then pads
-each tap, and the slice trunk, with buffers until the registers are clocked 279.6 ps (the
-slice's insertion at SS, from its views) after the slices' clock pins. It ran on the placed top
-of this session (``make top-cts TOP_BUILD=<scratch>``, the routed slice's views, 4 threads).
+The plan's tree is built by ``flow/top/clock_tree.tcl`` before the tree builder runs. The clock
+pin at the northwest corner feeds LVT buffers (BUFx16f) every 250 um on wide wires: a trunk
+down the west column and along the channel to an H whose four ends drive the two slices of
+each column, and feeders down the west column, along the north margin, and along the channel
+on to the east column, with the south margin's taps hung from the channel's over the south
+slices. Each of 17 regions has a tap for its clock gates and one for its ungated registers,
+and each clock gate stands at the centre of its registers. The tree builder serves only the
+taps, the nets behind the gates and ``hclk``. ``flow/top/clock_balance.tcl`` then pads each
+tap, and the slice trunk if needed, until the registers are clocked 279.6 ps (the slice's
+insertion at SS, from its views) after the slices' clock pins.
 
-The wires are the limit. M6 and M7 have a width table of 0.032, 0.16, 0.288 um and up, so the
-double width of the plan is not a legal width; at the minimum width the placement estimate
-gives about 45 ps a 100 um stage (a buffer of 30 ps and 13 ps of wire), and the farthest column
-lies 1,040 um of trunk from the pin. Buffers of other sizes, spacings of 70 to 160 um and
-inverter pairs all gave 530 to 575 ps to the slice pins. The estimate ignores a rule's width,
-so the wider 0.16 um trunk that would halve that delay could not be balanced before routing.
+M4 to M7 have width tables with no double width (0.032 then 0.16 um on M6 and M7), so the trunk
+takes 0.12 um on M4 and M5 and 0.16 um on M6 and M7, at double spacing. At the minimum width
+the placement estimate gave about 45 ps for each 100 um, and no buffer size, spacing or
+inverter pair brought the slice pins under 530 ps. The estimate prices a trunk by its layers
+whatever its rule's width, so the balance and the repair after the tree set the layers to the
+wide wires' values for the clock (resistance scaled by width, capacitance 1.4 times), while
+the signals keep the values they were given before.
 
-============================================ ================ ========================
-Run                                          slice pins (ps)  registers (ps)
-============================================ ================ ========================
-trunk and feeders before padding             569              145 to 1,047 by tap
-balanced, one gate per enable                729              tap means 996 to 1,037,
-                                                              single registers 614 to 1,422
-balanced, gates cloned into each region      1,547            tap means 1,791 to 1,859
-============================================ ================ ========================
+Runs on one placement of commit 191229a (the routed slice's views, 4 threads, scratch build
+folders), with arrivals by estimate at SS:
 
-With one clock gate per enable (as synthesis gives it) the taps' means met their aim, but a
-gate's registers spread over the die and its tree could not follow the tap's: single registers
-lay 600 ps apart, and the repair after the tree ended at -648.7 ps setup and -394.7 ps hold at
-SS (-176.6 and -225.8 ps at FF) after 13,099 hold buffers. Cloning each gate into the regions of
-its registers (32 clones) made the regions even, but the channel's taps then arrived at up to
-1,794 ps before padding: their tree buffers found no room in the channel's rows, which the
-branch registers and their gates fill, and were legalized far away. Everything else was padded
-to them. The DR9 targets (650 ps insertion, 120 ps across slices) are not met; the spread across
-slices is under 2 ps. Open: a trunk at 0.16 um with its delay balanced after routing, and room
-for the channel's tree in the rows.
+================================================ =========== ================= =========== ========
+Tree                                             slice pins  registers         setup SS    hold FF
+                                                 (ps)        (ps)              (ps)        (ps)
+================================================ =========== ================= =========== ========
+stock tree builder (the first trial, run 17)     --          800 to 1,144      -366.8      +0.9
+own tree, minimum-width trunk every 100 um       729         614 to 1,422      -648.7      -225.8
+own tree, wide trunk, repair priced at minimum   339         613 to 642 mean   -733.7      +1.4
+own tree, wide trunk, gates cloned per region    339         614 to 642 mean   -102.9      +4.2
+own tree, wide trunk, one gate at its registers  339         616 to 642 mean   -86.1       +3.7
+================================================ =========== ================= =========== ========
+
+The register column gives the range of the taps' means, or of single registers where marked
+otherwise. In the last run the trunk reaches the slices' pins at 339 ps and the registers'
+taps at 616 to 642 ps, so the insertion is within about 10 ps of DR9's 650 ps by estimate, and
+the spread across slices is under 2 ps. Single registers still spread by up to 190 ps within
+some regions, where one clock gate's registers cover a large area. The repair after that tree
+took 4,506 hold buffers (8,155 with the stock tree). Cloning each clock gate into the regions
+of its registers evened the tree, but the enables then crossed the die. These figures are
+estimates. The measurement that DR9 asks for, on the flat extracted network at both corners,
+waits for the routed top.
 
 Global routing
 --------------
@@ -83,6 +89,19 @@ The first DR12 run, on the placement with one broadcast branch register, had the
 272-bit buses side by side through the west half of the channel, and the held branch registers
 and their repeaters add the wires to the slice pins there. The broadcast was taken back to two
 stages, the trunk feeding the four column copies over one bus.
+
+With the broadcast in two beats (top_congestion_dr12.rst) the placed top's channel is at 47%
+of its free tracks. After the own tree and its repair (the run with the trunk priced at the
+minimum width, commit 191229a, 15% reserve on every layer) the global route still stopped::
+
+    [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 139% near (631.6, 222.3) um.
+    [ERROR GRT-0232] Routing congestion too high.
+
+All of its 6,860 tracks of overflow are horizontal and in the channel, 5,084 of them between
+x = 600 and 700 um, at the second column's branch registers and the slices' broadcast pins.
+The router also dropped the wide rule from 17 trunk and feeder nets there. The channel's rows
+take the column's 544 branch registers, the H-tree's end and the channel tap's tree; what the
+repair after the tree added there is not yet counted.
 
 Not run
 -------
