@@ -100,7 +100,7 @@ minimum width, commit 191229a, 15% reserve on every layer) the global route stil
 All of its 6,860 tracks of overflow are horizontal and in the channel, 5,084 of them between
 x = 600 and 700 um, at the second column's branch registers and the slices' broadcast pins.
 The router also dropped the wide rule from 17 trunk and feeder nets there. The channel's rows
-take the column's 544 branch registers, the H-tree's end and the channel tap's tree; what the
+take the column's 272 branch registers, the H-tree's end and the channel tap's tree; what the
 repair after the tree added there is not yet counted.
 
 Not run
