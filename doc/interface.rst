@@ -52,7 +52,7 @@ Scan chains 0 to 18 shift on ``clk`` and chain 19 on ``hclk``. Chain ``2s+j`` is
 Ladder port
 -----------
 
-An update is accepted at most once a cycle. Apart from reset, the memory clear and BIST, ``lad_ready`` falls only when the ingress skid buffer fills, because the slices cannot yet take the next update (see Performance). Updates are processed in the order of acceptance.
+An update is accepted at most once a cycle. ``lad_valid`` and ``lad_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``lad_ready`` shown with it, so an update offered while ready is low is ignored. ``lad_ready`` follows a room flag by one cycle, and the room flag is set while the updates in the port queue and the updates that the present room flag and the two before it may bring number fewer than five. At one update a cycle each update leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``lad_ready`` falls only when the queue fills because the slices cannot yet take the next update (see Performance). Updates are processed in the order of acceptance.
 
 Fill port
 ---------

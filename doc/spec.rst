@@ -181,7 +181,7 @@ Top
 ====================== ==========================================================
 unit                   function
 ====================== ==========================================================
-ladder ingress         port register of the ladder port, with a skid buffer
+ladder ingress         port register and five-entry queue of the ladder port
 normalizer             per-pair rate table with valid bits, four pipelined multipliers for the notional codes
 broadcast              272-bit update sent along the middle channel in two beats of 136 bits, low half first, to all eight slices with equal latency. The 136-bit trunk register and a hold register for the high half stand in the west column, and a 272-bit register for each column of two slices, loaded one half a beat, stands in the channel. The unit also tracks each slice's update register
 fill router            port register and five-entry queue of the fill port, a dispatch register, one bus per row with two stages, four fill credits per slice
@@ -211,21 +211,22 @@ The count runs from the edge on which the update is accepted at the ladder port 
 stage                                         cycles edge
 ============================================= ====== ==========
 port register                                 1      1
-normalizer                                    6      7
-broadcast trunk in two beats, slice input     3      10
-first credit and ladder read issued           1      11
-the other seven provider reads                7      18
-macro, output register, credit forwarding     3      21
-screen                                        1      22
-sort of each provider's levels                1      23
-tournament                                    2      25
-running merge                                 1      26
-book FIFO                                     1      27
-row chain, egress register                    2      29
-total                                         29
+port queue head                               1      2
+normalizer                                    6      8
+broadcast trunk in two beats, slice input     3      11
+first credit and ladder read issued           1      12
+the other seven provider reads                7      19
+macro, output register, credit forwarding     3      22
+screen                                        1      23
+sort of each provider's levels                1      24
+tournament                                    2      26
+running merge                                 1      27
+book FIFO                                     1      28
+row chain, egress register                    2      30
+total                                         30
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 3 cycles are spare. The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in parts of 15, 15 and 14 bits, the middle and high parts each with a carry in of 0 and of 1, and the next stage picks the middle part by the low part's carry out and the high part by the middle's, and finds the leading one. As a single stage the addition and detection missed by 75 ps once placed, and a carry-select in two halves of 22 bits came within 2 ps. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 11 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 36 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 2 cycles are spare. The port queue's head costs one cycle, because the port register takes ``lad_valid`` on every edge and the transfer is known only an edge later (see Sizes and margins). The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in parts of 15, 15 and 14 bits, the middle and high parts each with a carry in of 0 and of 1, and the next stage picks the middle part by the low part's carry out and the high part by the middle's, and finds the leading one. As a single stage the addition and detection missed by 75 ps once placed, and a carry-select in two halves of 22 bits came within 2 ps. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 12 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 37 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
@@ -250,10 +251,12 @@ Book FIFO, 8 entries
 
 A taker pair's books are complete 15 cycles after its first read (8 reads, 3 for the macro, output register and forwarding, 4 for the screen, sort, tournament and merge) and enter the FIFO a cycle later. The four slices of a row finish taker pairs together and offer 8 books every 8 cycles to a port that drains one a cycle, so a slice holds its two books for up to 7 cycles. An entry reserved at the first read is therefore held for about 23 cycles, which spans three taker pairs started 8 cycles apart, or 6 entries. Eight entries cover that with one taker pair of slack for the phase of the round robin, and the rebuild keeps its 128 cycles. A FIFO of four entries would stretch the interval to between 136 and 168 cycles.
 
-Fill port queue, 5 entries
---------------------------
+Port queues, 5 entries
+----------------------
 
 ``fil_ready`` is a register held beside the port, and whether the port register holds a transfer is known only one edge after the transfer. The queue's entries feed the head's dispatch, and the placer puts them with the fill unit's control in the middle channel, about 445 um from the port. The room for a fill is therefore decided beside the entries a cycle ahead, in a room flag, and the ready only copies that flag (and-ed with the ports' open), so that the ready's loop crosses the distance once. The room flag is set if ``n + r1 + r2 + r3 < D``, where ``n`` is the number of fills in the queue and ``r1`` to ``r3`` the fills that the present room flag and the two before it may bring. The oldest stands in for the fill in the port register, so that the count waits neither for the port's valid nor for the head's dispatch, and every fill counted has an entry when it arrives. At one fill a cycle the head leaves as the next fill enters, so ``n = r1 = r2 = r3 = 1``, and ``D = 5`` keeps ready high. Four entries would drop ready every other cycle. A fill that waits for a slot fills the queue, ready falls three edges after the wait begins, and it stays low for as many cycles as the fill waited.
+
+The ladder port has the same port register and queue. Its entries stand beside the port, but ``lad_valid`` arrived too late in the cycle to pass the skid buffer's control into its ready register (203 ps short once placed), and the same rule keeps ``lad_ready`` high at one update a cycle.
 
 Credit buffer, 24 entries
 -------------------------

@@ -17,8 +17,10 @@ module fxagg_ladder_ingress
   output logic                empty
 );
 
-  fxagg_skid #(
-    .WIDTH (LADDER_W)
+  // Five entries keep lad_ready high at one update a cycle, as at the fill port.
+  fxagg_input_queue #(
+    .WIDTH (LADDER_W),
+    .DEPTH (5)
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
