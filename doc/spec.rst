@@ -376,7 +376,7 @@ Core reset
 
 ``lad_ready`` and ``fil_ready`` are driven from registers, which are cleared from the synchronizer's output. They fall on the edge after it, one edge before the core reset is asserted at the top's logic and the slices and two edges before the core logic is cleared, and they stay low until the memory clear has ended in every slice. Neither ready is ever driven combinationally from ``rst_n``, so both change only on a clock edge. ``bk0_valid`` and ``bk1_valid`` are registers, low through reset and the clear.
 
-The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets. A top unit's registers that are held beside a slice, such as the configuration unit's BIST start and check, take that slice's copy.
+The core reset reaches the slices through a registered tree with the same number of stages to each. The top units on the other side of a slice port (broadcast tracking, fill credits, configuration, book chains) are reset from the same stage, so both sides of every slice port enter and leave reset on the same edge. The last stage has one register for each slice and one for each top unit, so that each copy can be placed beside the logic it resets. A top unit's registers that are held beside a slice, such as the configuration unit's BIST start and check and the broadcast's first register for each ``upd_release``, take that slice's copy.
 
 A core reset alone clears the whole core domain. The rate valid bits, the markups, the BIST flags and status, every pipeline, update register, credit buffer and book FIFO are cleared, and the memory clear runs again in every slice. The clear writes the 256 words of each macro in parallel and takes about 256 cycles. An AHB access that needs the core is answered with ERROR from the moment the bridge sees the core in reset until the clear ends. The exact edges are given in doc/interface.rst.
 

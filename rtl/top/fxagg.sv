@@ -163,6 +163,7 @@ module fxagg
   fxagg_broadcast u_broadcast (
     .clk         (clk),
     .rst_n       (core_rst_n[RESET_BROADCAST]),
+    .far_rst_n   (slice_rst_n),
     .scan_en     (scan_en),
     .in_valid    (norm_valid),
     .in_ready    (norm_ready),

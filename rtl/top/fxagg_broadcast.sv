@@ -3,6 +3,8 @@ module fxagg_broadcast
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  // the slices' own reset copies, for the release registers held beside each slice
+  input  logic [SLICES-1:0]      far_rst_n,
   input  logic                   scan_en,
 
   input  logic                   in_valid,
@@ -31,15 +33,23 @@ module fxagg_broadcast
   assign in_ready = ready;
   assign send = in_valid && in_ready;
 
+  for (genvar s = 0; s < SLICES; s++) begin : g_release
+    always_ff @(posedge clk) begin
+      if (!far_rst_n[s]) begin
+        release_near[s] <= 1'b0;
+      end else begin
+        release_near[s] <= upd_release[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_near <= '0;
       release_middle <= '0;
       release_far <= '0;
       busy <= '0;
       ready <= 1'b1;
     end else begin
-      release_near <= upd_release;
       release_middle <= release_near;
       release_far <= release_middle;
       if (send) begin
@@ -145,6 +155,9 @@ module fxagg_broadcast
 
   assert property (@(posedge clk) disable iff (!rst_n) ready == (busy == '0))
     else $error("broadcast ready apart from its busy flags");
+
+  assert property (@(posedge clk) disable iff (!rst_n) far_rst_n == {SLICES{rst_n}})
+    else $error("slice reset copies apart from the broadcast's");
 
   assert property (@(posedge clk) disable iff (!rst_n) (release_far & ~busy) == '0)
     else $error("update released by a slice that holds none");
