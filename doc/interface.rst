@@ -123,7 +123,7 @@ Only word accesses are allowed. A transfer with ``hsize`` other than 2, with ``h
 
 ID, STATUS and PARAMS are answered in the ``hclk`` domain with no wait state and can be read in every state of the core. Every other register is in the core domain and is reached through the request and acknowledge crossing. These accesses are not posted. The response is given once the core has carried out the access, after a varying number of wait states. They get ERROR while the core is in reset or in the clear that follows it (``core_up`` low).
 
-In the core domain an access that needs no slice is acknowledged on the seventh ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to collect that register, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
+In the core domain an access that needs no slice is acknowledged on the eighth ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to carry that register toward the configuration unit, one to collect it, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
 
 Register map
 ------------

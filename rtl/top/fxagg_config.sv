@@ -115,6 +115,7 @@ module fxagg_config
     IDLE,
     PREPARE,
     FETCH,
+    CARRY,
     COLLECT,
     EXECUTE,
     WAIT_SLICE,
@@ -132,8 +133,11 @@ module fxagg_config
   // read sources, each selected where it lies and registered before the answer is chosen,
   // because the rate table, the markups and the fail flags are spread over the west column. The
   // normalizer copies the index in PREPARE and reads the rate table into a register of its own
-  // in FETCH, and the rate is taken from there in COLLECT.
+  // in FETCH. The normalizer's fence and this unit stand too far apart for one cycle, so the rate
+  // passes a carry register, free to sit half way, in CARRY and is taken from there in COLLECT.
   logic [11:0]                   fail_read;
+  logic                          rate_carry_valid;
+  logic [RATE_W-1:0]             rate_carry;
   logic                          rate_read_valid;
   logic [RATE_W-1:0]             rate_read;
   logic [MARKUP_W-1:0]           markup_read;
@@ -148,11 +152,17 @@ module fxagg_config
   end
 
   always_ff @(posedge clk) begin
+    rate_carry_valid <= rate_rvalid;
+    rate_carry <= rate_rdata;
+  end
+
+  always_ff @(posedge clk) begin
     if (state == COLLECT) begin
-      rate_read_valid <= rate_rvalid;
-      rate_read <= rate_rdata;
+      rate_read_valid <= rate_carry_valid;
+      rate_read <= rate_carry;
     end
   end
+
   logic                          needs_slice;
   logic                          issue;
   logic [SLICES-1:0]             issue_mask;
@@ -216,6 +226,9 @@ module fxagg_config
           state <= FETCH;
         end
         FETCH: begin
+          state <= CARRY;
+        end
+        CARRY: begin
           state <= COLLECT;
         end
         COLLECT: begin
@@ -260,9 +273,6 @@ module fxagg_config
             state <= IDLE;
             ack <= 1'b0;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -361,7 +371,7 @@ module fxagg_config
   assign bist_busy = test_state != TEST_IDLE;
 
   // the row buses and the slice access must be quiet as well as the pipelines
-  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != COLLECT && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
+  assign quiet = empty && idle == '1 && state != PREPARE && state != FETCH && state != CARRY && state != COLLECT && state != EXECUTE && state != WAIT_SLICE && near_valid == '0 && !middle_any && !far_any;
 
   always_comb begin
     all_failed = 1'b1;
@@ -459,7 +469,7 @@ module fxagg_config
   assert property (@(posedge clk) disable iff (!rst_n) far_rst_n == {SLICES{rst_n}})
     else $error("slice reset copies apart from the configuration's");
 
-  assert property (@(posedge clk) disable iff (!rst_n) state == COLLECT |-> $past(state == PREPARE, 2) && $past(index, 2) == index)
+  assert property (@(posedge clk) disable iff (!rst_n) state == COLLECT |-> $past(state == PREPARE, 3) && $past(index, 3) == index)
     else $error("rate read register taken apart from its index");
   assign bist_check = check_far;
 
