@@ -29,9 +29,10 @@ module fxagg_normalizer
   localparam int PART_W = PART_SIZE_W + RATE_W;
   localparam int PRODUCT_W = SIZE_W + RATE_W;
   localparam int SHIFTS = PRODUCT_W - 31;
-  localparam int LOW_W = (PRODUCT_W + 2) / 3;
-  localparam int MIDDLE_W = LOW_W;
-  localparam int HIGH_W = PRODUCT_W - LOW_W - MIDDLE_W;
+  localparam int ADD_W = 9;
+  localparam int ADD_PARTS = (PRODUCT_W + ADD_W - 1) / ADD_W;
+  localparam int MIDDLE_PARTS = ADD_PARTS - 2;
+  localparam int HIGH_W = PRODUCT_W - ADD_W * (ADD_PARTS - 1);
 
   // rate table
   logic [PAIRS-1:0][RATE_W-1:0] rate;
@@ -237,34 +238,36 @@ module fxagg_normalizer
     compress_carry <= total_carry;
   end
 
-  // stage 4, carry-select addition of the two words in three parts: the low part once, the
-  // middle and high parts each with a carry in of 0 and of 1 (index c). A carry in enters
-  // through a low bit of c in both addends, so that each is a single adder.
+  // stage 4, carry-select addition of the two words in parts of ADD_W bits, the top part
+  // shorter: the low part once, every other part with a carry in of 0 and of 1 (index c). A
+  // carry in enters through a low bit of c in both addends, so that each is a single adder.
   logic                                      add_clk;
   logic [HEADER_W-1:0]                       add_header;
   logic                                      add_rate_ok;
   logic [LEVELS-1:0][PRICE_W-1:0]            add_price;
   logic [LEVELS-1:0][SIZE_W-1:0]             add_size;
-  logic [LEVELS-1:0][LOW_W:0]                add_low;
-  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        add_middle;
+  logic [LEVELS-1:0][ADD_W:0]                add_low;
+  logic [LEVELS-1:0][MIDDLE_PARTS-1:0][1:0][ADD_W:0] add_middle;
   logic [LEVELS-1:0][1:0][HIGH_W-1:0]        add_high;
-  logic [LEVELS-1:0][LOW_W:0]                low;
-  logic [LEVELS-1:0][1:0][MIDDLE_W:0]        middle;
+  logic [LEVELS-1:0][ADD_W:0]                low;
+  logic [LEVELS-1:0][MIDDLE_PARTS-1:0][1:0][ADD_W:0] middle;
   logic [LEVELS-1:0][1:0][HIGH_W-1:0]        high;
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      logic [MIDDLE_W-1:0] sum_middle;
-      logic [MIDDLE_W-1:0] carry_middle;
-      logic [HIGH_W-1:0]   sum_high;
-      logic [HIGH_W-1:0]   carry_high;
-      sum_middle = compress_sum[i][LOW_W +: MIDDLE_W];
-      carry_middle = compress_carry[i][LOW_W +: MIDDLE_W];
+      logic [HIGH_W-1:0] sum_high;
+      logic [HIGH_W-1:0] carry_high;
       sum_high = compress_sum[i][PRODUCT_W-1 -: HIGH_W];
       carry_high = compress_carry[i][PRODUCT_W-1 -: HIGH_W];
-      low[i] = (LOW_W+1)'(compress_sum[i][LOW_W-1:0]) + (LOW_W+1)'(compress_carry[i][LOW_W-1:0]);
+      low[i] = (ADD_W+1)'(compress_sum[i][ADD_W-1:0]) + (ADD_W+1)'(compress_carry[i][ADD_W-1:0]);
       for (int c = 0; c < 2; c++) begin
-        middle[i][c] = (MIDDLE_W+1)'(({1'b0, sum_middle, 1'(c)} + {1'b0, carry_middle, 1'(c)}) >> 1);
+        for (int k = 0; k < MIDDLE_PARTS; k++) begin
+          logic [ADD_W-1:0] sum_part;
+          logic [ADD_W-1:0] carry_part;
+          sum_part = compress_sum[i][ADD_W*(k+1) +: ADD_W];
+          carry_part = compress_carry[i][ADD_W*(k+1) +: ADD_W];
+          middle[i][k][c] = (ADD_W+1)'(({1'b0, sum_part, 1'(c)} + {1'b0, carry_part, 1'(c)}) >> 1);
+        end
         high[i][c] = HIGH_W'(({sum_high, 1'(c)} + {carry_high, 1'(c)}) >> 1);
       end
     end
@@ -287,27 +290,42 @@ module fxagg_normalizer
     add_high <= high;
   end
 
-  // stage 5, exact product and its leading one (lead[k] selects p[k+31:k+16]). The code is
-  // taken straight from p because ceil(ceil(p / 2^16) / 2^e) = ceil(p / 2^(16+e)). The notional
-  // never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
+  // stage 5, exact product, each part picked by the carry out of the part below, its leading one
+  // (lead[k] selects p[k+31:k+16]) and whether any bit below each window is set (below[k], for
+  // p[k+15:0]). The code is taken straight from p because ceil(ceil(p / 2^16) / 2^e) =
+  // ceil(p / 2^(16+e)). The notional never reaches 2^28 (p < 2^44 - 2^24), so it never saturates.
+  // Bits 15 to 0 are needed only for below, so they are not kept.
   logic                                      sum_clk;
   logic [HEADER_W-1:0]                       sum_header;
   logic                                      sum_rate_ok;
   logic [LEVELS-1:0][PRICE_W-1:0]            sum_price;
   logic [LEVELS-1:0][SIZE_W-1:0]             sum_size;
-  logic [LEVELS-1:0][PRODUCT_W-1:0]          sum_product;
+  logic [LEVELS-1:0][PRODUCT_W-1:16]         sum_product;
   logic [LEVELS-1:0][SHIFTS-1:0]             sum_lead;
+  logic [LEVELS-1:0][SHIFTS-1:0]             sum_below;
   logic [LEVELS-1:0][PRODUCT_W-1:0]          product;
   logic [LEVELS-1:0][SHIFTS-1:0]             lead;
+  logic [LEVELS-1:0][SHIFTS-1:0]             below;
 
   always_comb begin
     for (int i = 0; i < LEVELS; i++) begin
-      logic [MIDDLE_W:0] chosen_middle;
-      chosen_middle = add_middle[i][add_low[i][LOW_W]];
-      product[i] = {add_high[i][chosen_middle[MIDDLE_W]], chosen_middle[MIDDLE_W-1:0], add_low[i][LOW_W-1:0]};
+      logic             carry;
+      logic [ADD_W:0]   chosen;
+      product[i][ADD_W-1:0] = add_low[i][ADD_W-1:0];
+      carry = add_low[i][ADD_W];
+      for (int k = 0; k < MIDDLE_PARTS; k++) begin
+        chosen = add_middle[i][k][carry];
+        product[i][ADD_W*(k+1) +: ADD_W] = chosen[ADD_W-1:0];
+        carry = chosen[ADD_W];
+      end
+      product[i][PRODUCT_W-1 -: HIGH_W] = add_high[i][carry];
       lead[i][0] = product[i][PRODUCT_W-1:32] == '0;
       for (int k = 1; k < SHIFTS; k++) begin
         lead[i][k] = (product[i][PRODUCT_W-1:32] >> (k - 1)) == (PRODUCT_W-32)'(1);
+      end
+      below[i][0] = product[i][15:0] != '0;
+      for (int k = 1; k < SHIFTS; k++) begin
+        below[i][k] = below[i][k-1] || product[i][k+15];
       end
     end
   end
@@ -324,15 +342,17 @@ module fxagg_normalizer
     sum_rate_ok <= add_rate_ok;
     sum_price <= add_price;
     sum_size <= add_size;
-    sum_product <= product;
+    for (int i = 0; i < LEVELS; i++) begin
+      sum_product[i] <= product[i][PRODUCT_W-1:16];
+    end
     sum_lead <= lead;
+    sum_below <= below;
   end
 
   // stage 6, notional code from the selected mantissa, plus one if any lower bit is set
   logic                                      code_clk;
   logic [LEVELS-1:0][NOTIONAL_W-1:0]         code;
   logic [LEVELS-1:0][3:0]                    shift;
-  logic [LEVELS-1:0][SHIFTS-1:0]             below;
   logic [LEVELS-1:0]                         sticky;
   logic [LEVELS-1:0][15:0]                   truncated;
   logic [LEVELS-1:0][16:0]                   mantissa;
@@ -342,14 +362,10 @@ module fxagg_normalizer
       shift[i] = '0;
       sticky[i] = 1'b0;
       truncated[i] = '0;
-      below[i][0] = sum_product[i][15:0] != '0;
-      for (int k = 1; k < SHIFTS; k++) begin
-        below[i][k] = below[i][k-1] || sum_product[i][k+15];
-      end
       for (int k = 0; k < SHIFTS; k++) begin
         if (sum_lead[i][k]) begin
           shift[i] = shift[i] | 4'(k);
-          sticky[i] = sticky[i] | below[i][k];
+          sticky[i] = sticky[i] | sum_below[i][k];
           truncated[i] = truncated[i] | sum_product[i][k+16 +: 16];
         end
       end
