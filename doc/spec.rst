@@ -226,7 +226,7 @@ row chain, egress register                    2      30
 total                                         30
 ============================================= ====== ==========
 
-The bound is ``24 + 32/W``, 32 cycles at W = 4, so 2 cycles are spare. The port queue's head costs one cycle, because the port register takes ``lad_valid`` on every edge and the transfer is known only an edge later (see Sizes and margins). The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in four parts of 9 bits and a top part of 8, every part above the lowest with a carry in of 0 and of 1. The next stage picks each part by the carry out of the part below, finds the leading one, and marks for each mantissa window whether a bit below it is set, so that the code stage only selects and rounds. As a single stage the addition and detection missed by 75 ps once placed, a carry-select in two halves of 22 bits came within 2 ps, and one in parts of 15, 15 and 14 bits missed by 61 ps in the adder while the selecting stage had more than 140 ps to spare. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 12 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 37 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
+The bound is ``24 + 32/W``, 32 cycles at W = 4, so 2 cycles are spare. The port queue's head costs one cycle, because the port register takes ``lad_valid`` on every edge and the transfer is known only an edge later (see Sizes and margins). The normalizer takes six stages, three more than planned. Its multiplier is split into a carry-save stage for each part of five size bits and a carry-save stage across the parts, because the single multiply stage of the first netlist left no margin at synthesis and missed by 1.4 ns once placed. The carry propagation takes two more stages. A carry-select stage adds the two words in four parts of 9 bits and a top part of 8, every part above the lowest with a carry in of 0 and of 1. The next stage picks each part by the carry out of the part below, finds the leading one, and marks for each mantissa window whether a bit below it is set, so that the code stage only selects and rounds. As a single stage the addition and detection missed by 75 ps once placed, a carry-select in two halves of 22 bits came within 2 ps, and one in parts of 15, 15 and 14 bits missed by 61 ps in the adder while the selecting stage had more than 140 ps to spare. In parts of 9 bits the adder stage comes within 7 ps once placed, with 23 ps to spare in the selecting stage and 46 ps in the code stage. The two-beat broadcast (see Floorplan) takes one cycle more than a single beat. The rebuild of taker pair k reads provider step c on edge 12 + 8k + c. At W = 2 the lanes have one tournament stage fewer and a taker pair reads for 16 cycles, so the total is 37 against a bound of 40. The testbench prints ``FIGURE first_book_latency``.
 
 Fill visible to credit reads
 ----------------------------
