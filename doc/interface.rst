@@ -52,7 +52,7 @@ Scan chains 0 to 18 shift on ``clk`` and chain 19 on ``hclk``. Chain ``2s+j`` is
 Ladder port
 -----------
 
-An update is accepted at most once a cycle. Apart from reset, the memory clear and BIST, ``lad_ready`` falls only when the ingress skid buffer fills, because the slices cannot yet take the next update (see Performance). Updates are processed in the order of acceptance.
+An update is accepted at most once a cycle. ``lad_valid`` and ``lad_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``lad_ready`` shown with it, so an update offered while ready is low is ignored. ``lad_ready`` follows a room flag by one cycle, and the room flag is set while the updates in the port queue and the updates that the present room flag and the two before it may bring number fewer than five. At one update a cycle each update leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``lad_ready`` falls only when the queue fills because the slices cannot yet take the next update (see Performance). Updates are processed in the order of acceptance.
 
 Fill port
 ---------
@@ -123,7 +123,7 @@ Only word accesses are allowed. A transfer with ``hsize`` other than 2, with ``h
 
 ID, STATUS and PARAMS are answered in the ``hclk`` domain with no wait state and can be read in every state of the core. Every other register is in the core domain and is reached through the request and acknowledge crossing. These accesses are not posted. The response is given once the core has carried out the access, after a varying number of wait states. They get ERROR while the core is in reset or in the clear that follows it (``core_up`` low).
 
-In the core domain an access that needs no slice is acknowledged on the seventh ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to collect that register, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
+In the core domain an access that needs no slice is acknowledged on the eighth ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to carry that register toward the configuration unit, one to collect it, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
 
 Register map
 ------------
