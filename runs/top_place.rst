@@ -6,7 +6,8 @@ around the eight slices of the abstract (208.656 x 199.8 um) and placed, at the 
 5% OCV, 25 ps of setup uncertainty and ideal clocks. Its own logic is small (about 36,000 cells,
 12,000 of them registers), but it lies in narrow strips: the west column of 56 um, the margins
 of 18 and 24 um, the east column of 22 um and the middle channel of 12 um, around 334,000 um2
-of slices. The target is a setup slack no worse than about -42 ps; no run has reached it.
+of slices. The target is a setup slack no worse than about -42 ps. Run 26 (commit a6a4456) meets
+it with +36.6 ps and no failing endpoint.
 
 What ran
 --------
@@ -14,7 +15,8 @@ What ran
 ``make top-place`` on 4 threads, in a build folder of its own, with the views of the placed
 slice (slice_place.rst). The timing of each run was read with the committed SDC and the top's
 placement estimate (``flow/top/wire_rc.tcl``) and grouped by the units at both ends of each
-failing path. Runs 1 to 4 are the first session's.
+failing path. Runs 1 to 4 are the first session's. Runs 22 to 26 read the same slice abstract as
+run 21 (``build/fxagg_slice``, the slice as first placed).
 
 === ============================================================================ ========= ==========
 run change                                                                        WNS (ps)  TNS (ns)
@@ -46,7 +48,16 @@ run change                                                                      
 20  configuration and egress fenced too (not kept); scan chains by margin         -394.9    -11.9
     (kept)
 21  normalizer fence clear of the fill port and of a 10 um strip along the west  -189.3    -2.5
-    edge (the committed state)
+    edge
+22  fill port input register and queue, rate read registered in the normalizer,  -662.3    -44.5
+    carry-select adder stage, far configuration registers on their slices'
+    reset copies (the last of five tries)
+23  run 21 with a two-entry offer buffer at each book chain node                 -333.2    -3.1
+24  broadcast in two beats with run 22's changes (commit 191229a)                -265.5    -2.2
+25  run 24 with the ladder port queue, the broadcast's release registers on      -122.5    -0.7
+    their slices' reset copies, a carry stage on the rate read, the adder in
+    parts of 9 bits
+26  runs 23 and 25 together (commit a6a4456)                                     +36.6     0
 === ============================================================================ ========= ==========
 
 Causes and fixes
@@ -89,32 +100,35 @@ the slices lost their enable gates to the fence, 850 um away, and those fences w
 Where it stands
 ---------------
 
-The committed state (run 21) misses by 189.3 ps, TNS -2.5 ns, on 41 endpoints. Run 21 read the
-abstract of the slice as first placed; on the abstract of the slice's present floorplan (with
-the gaps between its macros, slice_route.rst), as CI builds it at commit a655b54, the same
-scripts give -137.1 ps, TNS -4.0 ns. The endpoints of run 21:
+Run 26 meets the target: +36.6 ps at SS and no failing endpoint, on the placed top of commit
+a6a4456 with the slice abstract of run 21. The changes that closed it, by the endpoints of run
+21:
 
-============================================= =========== ===========
-start -> end                                  endpoints   worst (ps)
-============================================= =========== ===========
-fill port -> fill skid                        4           -189
-slices' ``bk_valid`` -> book chain nodes      9           -142
-configuration: rate read through the table    16          -130
-normalizer, carry-propagate stage             10          -75
-reset copy -> configuration                   2           -43
-============================================= =========== ===========
+============================================= =========== =========== ==========================
+start -> end                                  endpoints   worst (ps)  fix
+============================================= =========== =========== ==========================
+fill port -> fill skid                        4           -189        input register, queue
+slices' ``bk_valid`` -> book chain nodes      9           -142        offer buffer per node
+configuration: rate read through the table    16          -130        rate read and carry
+                                                                      registers
+normalizer, carry-propagate stage             10          -75         carry-select in 9-bit
+                                                                      parts
+reset copy -> configuration                   2           -43         slices' reset copies
+============================================= =========== =========== ==========================
 
-- A book chain node decides whether to take a book from its west neighbour in the same cycle
-  as its own slice offers one, so the slice's ``bk_valid`` (out at about 280 ps) passes the
-  node's arbitration before a register. A registered offer would cut it, at some cost to the
-  chain's throughput (the update interval is 132 cycles against 136).
-- The fill port's ``fil_valid`` reaches the skid's ready register through its control logic
-  within the port budget of 415 ps.
-- The configuration unit reads the rate table inside the fenced normalizer through a 16-way
-  multiplexer in one cycle.
+Each change moved the global placement of the unheld logic, so the runs in between also opened
+new misses that the next change closed: the ladder port had the fill port's pattern (-203 ps in
+run 24), the broadcast's release registers beside the slices took their reset from the
+broadcast's copy (-197 ps), and the rate read still crossed the die in one cycle once
+registered in the normalizer (-142 ps). Run 25 left one new miss, ``unit_empty[4]`` to the
+configuration's empty flag (-60.1 ps, the seven empty flags spread along the channel), which
+run 26 does not show. The costs: first-book latency 31 of 32 cycles, fill visibility 5 of 6,
+an AHB access to the core eight ``clk`` edges, and about 4,300 more flops for the offer buffers
+and the port queues.
 
-The results between runs 11 and 18 moved by up to 440 ps on paths that the changes did not
-touch, because each change also moved the global placement of the unheld logic.
+The abstract that CI builds from the present slice floorplan differs from run 21's (CI gave
+-137.1 ps at a655b54 where run 21 gave -189.3 ps), so CI's figure for the same RTL is the one
+that the README quotes.
 
 Not checked
 -----------
