@@ -347,7 +347,7 @@ south margin         24 um fill and configuration bus of the south row, south bo
 east column          26 um book egress, ``bk0`` pins on the north half, ``bk1`` pins on the south half
 ==================== ===== =======================================================
 
-The slices route on M1 to M6, and the top uses M7 as well. M8 and M9 carry power only. Top signals run on the horizontal layers M2, M4 and M6 only in the channels and margins, and cross the slices vertically on M7. The broadcast takes most of the M4 and M6 tracks of the middle channel, so the fill, configuration and book buses run in the margins. The broadcast is sent in two beats of 136 bits, at a cost of one cycle of first-book latency, because a single beat of 272 bits overflowed this channel. In the global route of the placed top, with a branch register for each column held beside the slice pins, the busiest cut of the channel carried 618 nets on 654 free tracks of M2, M4 and M6. That is 94% of the free tracks and 126% of the 75% that routing may fill. Two beats halve the trunk's wires along the channel, which a new global route of the top is to confirm.
+The slices route on M1 to M6, and the top uses M7 as well. M8 and M9 carry power only. Top signals run on the horizontal layers M2, M4 and M6 only in the channels and margins, and cross the slices vertically on M7. The broadcast takes most of the M4 and M6 tracks of the middle channel, so the fill, configuration and book buses run in the margins. The broadcast is sent in two beats of 136 bits, at a cost of one cycle of first-book latency, because a single beat of 272 bits overflowed this channel. In the global route of the placed top, with a branch register for each column held beside the slice pins, the busiest cut of the channel carried 618 nets on 654 free tracks of M2, M4 and M6. That is 94% of the free tracks and 126% of the 75% that routing may fill. Two beats halve the trunk's wires along the channel. The global route of the placed top with two beats leaves the busiest cut at 308 nets on 654 free tracks (47%).
 
 Slice floorplan
 ---------------
@@ -366,9 +366,9 @@ outer         ``fil_*``, ``cfg_*``, ``bist_*``, ``mem_busy``, ``idle``, ``bk_*``
 Clocking
 ========
 
-``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers on double-width, double-spaced M6 and M7.
+``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers at double spacing on the next width that the layers' width tables allow above the minimum, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, because they allow no double width. At the minimum width a buffered trunk costs about 45 ps for each 100 um at the slow corner, so the far slices' pins would be clocked at about 570 ps. As built, the trunk runs down the west column and along the channel to the middle, a buffer every 250 um, and the pins are clocked at about 340 ps by the placement estimate.
 
-The top's registers that exchange data with slices are clocked from taps delayed to match the slice's own insertion, about 280 ps after the slice pin. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths.
+The top's registers are clocked from taps delayed to match the slice's own insertion, 279.6 ps after the slice pin at the slow corner, so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, each clock gate stands at the centre of its registers, and each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion. The feeders to the taps take the same wide wires.
 
 ``hclk`` reaches only the AHB bridge at the southwest corner. It is asynchronous to ``clk``, and every crossing goes through the request and acknowledge handshake of the bridge.
 
