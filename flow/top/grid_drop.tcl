@@ -16,16 +16,38 @@ foreach name {M7 M8 M9 V7 V8} {
   puts [format "grid: %s %.3f ohm" $name [[[ord::get_db_tech] findLayer $name] getResistance]]
 }
 
-# Loads, all estimates. The top's cells draw what the timer gives at the typical corner with
-# its default activity. Each slice draws its macros at the planned figures and its logic at
+# Loads, by default estimates. The top's cells draw what the timer gives at the typical corner
+# with its default activity. Each slice draws its macros at the planned figures and its logic at
 # what the timer gives for the placed slice in the same way: 124.7 mW for its 90,045 cells,
-# before its clock tree.
+# before its clock tree. GRID_SLICE_MW replaces a slice's load with a measured one,
+# GRID_TOP_POWER gives the top's cells from a sign-off power table, and GRID_SCALE multiplies
+# every load.
 set supply 0.7
 set ladder_macro_mw 3.0
 set credit_macro_mw 1.2
 set slice_logic_mw 124.7
 set slice_macro_mw [expr {8 * $ladder_macro_mw + 4 * $credit_macro_mw}]
 set slice_mw [expr {$slice_macro_mw + $slice_logic_mw}]
+set scale 1.0
+if {[info exists ::env(GRID_SCALE)]} {
+  set scale $::env(GRID_SCALE)
+}
+if {[info exists ::env(GRID_SLICE_MW)]} {
+  set slice_mw $::env(GRID_SLICE_MW)
+}
+
+# A sign-off table names each instance without escapes, as the netlist prints it.
+set table_watts [dict create]
+if {[info exists ::env(GRID_TOP_POWER)]} {
+  set stream [open $::env(GRID_TOP_POWER)]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    dict set table_watts [lindex $fields 0] [lindex $fields end]
+  }
+  close $stream
+}
+
 set corner [sta::cmd_scene]
 set top_mw 0.0
 set top_cells 0
@@ -33,18 +55,31 @@ set slices 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "fxagg_slice"} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$slice_mw / 1e3}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $slice_mw / 1e3}]
     incr slices
   } elseif {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
-    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[info exists ::env(GRID_TOP_POWER)]} {
+      if {![dict exists $table_watts $plain]} {
+        error "grid: $plain is not in $::env(GRID_TOP_POWER)"
+      }
+      set watts [dict get $table_watts $plain]
+    } else {
+      set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $watts}]
     set top_mw [expr {$top_mw + 1e3 * $watts}]
     incr top_cells
   }
 }
 set total_mw [expr {$top_mw + $slices * $slice_mw}]
-puts [format "grid: %d slices of %.1f mW (macros %.1f, logic %.1f), top %d cells %.1f mW, total %.1f mW" \
-  $slices $slice_mw $slice_macro_mw $slice_logic_mw $top_cells $top_mw $total_mw]
+if {[info exists ::env(GRID_SLICE_MW)] || [info exists ::env(GRID_TOP_POWER)]} {
+  puts [format "grid: loads times %.3f of %d slices of %.3f mW, top %d cells %.3f mW, total %.3f mW" \
+    $scale $slices $slice_mw $top_cells $top_mw $total_mw]
+} else {
+  puts [format "grid: %d slices of %.1f mW (macros %.1f, logic %.1f), top %d cells %.1f mW, total %.1f mW" \
+    $slices $slice_mw $slice_macro_mw $slice_logic_mw $top_cells $top_mw $total_mw]
+}
 
 # bumps from the grid script's source list, each a square of strap width on M9
 set stream [open $::env(GRID_BUMPS)]
