@@ -180,13 +180,30 @@ TOP_TYPICAL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7s
                     $(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_LVT_TT_nldm_*.lib*))) \
                     $(FXAGG_SLICE_VIEWS)/fxagg_slice_typical.lib
 
+TOP_GRID_DB ?= $(TOP_BUILD)/placed.odb
+TOP_GRID_BUMPS ?= $(TOP_BUILD)/bumps.toml
+TOP_GRID_ENV = GRID_LIBS="$(TOP_TYPICAL_LIBS)" GRID_DB=$(abspath $(TOP_GRID_DB)) GRID_SDC=$(TOP_SDC) \
+  GRID_BUMPS=$(abspath $(TOP_GRID_BUMPS))
+
 .PHONY: top-grid
-top-grid: $(TOP_BUILD)/placed.odb
-	GRID_LIBS="$(TOP_TYPICAL_LIBS)" GRID_DB=$(abspath $(TOP_BUILD))/placed.odb GRID_SDC=$(TOP_SDC) \
-	GRID_BUMPS=$(abspath $(TOP_BUILD))/bumps.toml GRID_OUT=$(abspath $(TOP_BUILD))/grid \
+top-grid: $(TOP_GRID_DB)
+	$(TOP_GRID_ENV) GRID_OUT=$(abspath $(TOP_BUILD))/grid \
 	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/grid_drop.tcl > $(TOP_BUILD)/grid.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/grid.log; exit 1; }
 	grep '^grid:' $(TOP_BUILD)/grid.log
+
+# the same solve with measured loads times IR_SCALE: each slice at its sign-off power and the
+# top's cells from a sign-off power table (the Makefile sets the inputs)
+.PHONY: top-grid-budget
+top-grid-budget: $(TOP_GRID_DB)
+	mkdir -p $(IR_BUDGET_OUT)
+	slice_mw=$$($(PYTHON) flow/ir_budget.py slice-power $(SLICE_SIGNOFF_RUN)) || { echo "$$slice_mw"; exit 1; }; \
+	test -s $(TOP_POWER_TABLE) || { echo "no power table $(TOP_POWER_TABLE)"; exit 1; }; \
+	$(TOP_GRID_ENV) GRID_OUT=$(abspath $(IR_BUDGET_OUT)) GRID_SCALE=$(IR_SCALE) \
+	GRID_SLICE_MW=$$slice_mw GRID_TOP_POWER=$(abspath $(TOP_POWER_TABLE)) \
+	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/grid_drop.tcl > $(IR_BUDGET_OUT)/grid.log 2>&1 \
+	  || { tail -20 $(IR_BUDGET_OUT)/grid.log; exit 1; }
+	grep '^grid:' $(IR_BUDGET_OUT)/grid.log
 
 # global route of the placed top, the middle channel's usage and a picture of the congestion
 TOP_PICTURE_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
