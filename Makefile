@@ -113,6 +113,19 @@ signoff-top: signoff-slice
 	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
 
+# static drop of both levels at IR_SCALE times the workload's peak power, against IR_LIMIT_PCT of
+# the supply: the top's grid solved at the scaled loads, plus the slice's own sign-off drop scaled
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 3
+SLICE_SIGNOFF_RUN ?= $(BUILD)/signoff/fxagg_slice
+TOP_POWER_TABLE ?= $(BUILD)/signoff/fxagg/power/instances.tsv
+IR_BUDGET_OUT ?= $(BUILD)/ir_budget
+
+.PHONY: ir-budget
+ir-budget: top-grid-budget
+	$(PYTHON) flow/ir_budget.py check $(SLICE_SIGNOFF_RUN) $(IR_BUDGET_OUT)/grid.log --scale $(IR_SCALE) \
+	  --limit-pct $(IR_LIMIT_PCT)
+
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
