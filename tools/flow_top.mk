@@ -192,6 +192,21 @@ top-grid: $(TOP_GRID_DB)
 	  || { tail -20 $(TOP_BUILD)/grid.log; exit 1; }
 	grep '^grid:' $(TOP_BUILD)/grid.log
 
+# the top's own cells' power at the workload's activity, as a sign-off run counted it
+TOP_ACTIVITY ?= $(BUILD)/signoff/fxagg/activity/activity.tcl
+TOP_POWER_OUT ?= $(TOP_BUILD)/power
+
+.PHONY: top-power
+top-power: $(TOP_GRID_DB)
+	mkdir -p $(TOP_POWER_OUT)
+	test -s $(TOP_ACTIVITY) || { echo "no activity $(TOP_ACTIVITY)"; exit 1; }
+	POWER_LIBS="$(TOP_TYPICAL_LIBS)" POWER_DB=$(abspath $(TOP_GRID_DB)) POWER_SDC=$(TOP_SDC) \
+	POWER_ACTIVITY=$(abspath $(TOP_ACTIVITY)) POWER_TABLE=$(abspath $(TOP_POWER_OUT))/instances.tsv \
+	PLATFORM_DIR=$(TOP_PLATFORM) \
+	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/top_power.tcl > $(TOP_POWER_OUT)/power.log 2>&1 \
+	  || { tail -20 $(TOP_POWER_OUT)/power.log; exit 1; }
+	grep '^power:' $(TOP_POWER_OUT)/power.log
+
 # the same solve with measured loads times IR_SCALE: each slice at its sign-off power and the
 # top's cells from a sign-off power table (the Makefile sets the inputs)
 .PHONY: top-grid-budget
