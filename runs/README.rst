@@ -121,6 +121,26 @@ standard-cell area without macros.
      - not run
      - --
      - top_route.rst
+   * - peak power
+     - both
+     - slice routed (sign-off power, 108.73 mW), top placed (workload activity, 10.42 mW)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - peak_power.rst
+   * - IR budget at 1.25 times peak power
+     - both
+     - top grid solved placed at 1,100 mW, slice's sign-off drop scaled, FAIL (3.30% VDD, 3.39% VSS against 3%)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - peak_power.rst
    * - gate-level simulation
      - both
      - placement (slice), synthesis (top), four states, zero delay
@@ -134,3 +154,6 @@ standard-cell area without macros.
 
 The top's grid run rests on estimated loads (1.23 W, the timer's default activity on the placed
 slice), not on the workload's power, so its 1.65% is an estimate.
+
+The block's peak power is 880.3 mW, and at 1.25 times it both rails miss 3% with the slice's
+drop as signed off before its grid fix.
