@@ -29,31 +29,40 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 is dense over the ladder columns and sparse over the spines, to leave the lane buses
-# their tracks; M6 runs across both at the sparse pitch, since a horizontal strap can't
-# tell a column from a spine, and the M5 straps carry the macros' current to it
-set column_pitch 2.7
-set spine_pitch 10.8
+# M5 straps run at the column pitch over the spines too. At 10.8 um there the spine cells
+# dropped up to 1.2%, most of it along the rails between straps and along the straps between
+# M6 straps. M6 keeps its 10.8 um pitch, since its straps are the slice pins.
+set strap_pitch 2.7
 foreach column $columns {
   lassign $column left right
-  set count [expr {int(($right - $left - 1.0) / $column_pitch)}]
-  set offset [expr {$left + ($right - $left - ($count - 1) * $column_pitch) / 2 - 0.2 - $core_left}]
-  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $column_pitch \
+  set count [expr {int(($right - $left - 1.0) / $strap_pitch)}]
+  set offset [expr {$left + ($right - $left - ($count - 1) * $strap_pitch) / 2 - 0.2 - $core_left}]
+  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
     -offset $offset -number_of_straps $count
 }
+
+# spine straps keep 2 um from the columns, clear of the ladder pins
 foreach spine $spines {
   lassign $spine left right
-  set count [expr {int(($right - $left - 2.0) / $spine_pitch) + 1}]
-  set offset [expr {$left + ($right - $left - ($count - 1) * $spine_pitch) / 2 - 0.2 - $core_left}]
-  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_pitch \
+  set count [expr {int(($right - $left - 4.0) / $strap_pitch) + 1}]
+  set offset [expr {$left + ($right - $left - ($count - 1) * $strap_pitch) / 2 - 0.2 - $core_left}]
+  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
     -offset $offset -number_of_straps $count
 }
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_pitch -offset 2.0
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# macro rails on M4 join the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
+# ladder macro rails on M4 join the column straps that cross them
+define_pdn_grid -name ladder -voltage_domains CORE -macro -cells fakeram_256x128 \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid ladder -layers {M4 M5}
+
+# A credit macro stands in a spine, where one strap fed it at the old spine pitch (10.5 mV of
+# drop). Its own straps keep 1.2 um from its edges, and the spine straps stop short of it.
+define_pdn_grid -name credit -voltage_domains CORE -macro -cells fakeram7_128x64 \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid credit -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
+add_pdn_connect -grid credit -layers {M4 M5}
+add_pdn_connect -grid credit -layers {M5 M6}
