@@ -29,9 +29,11 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 straps run at the column pitch over the spines too. At 10.8 um there the spine cells
-# dropped up to 1.2%, most of it along the rails between straps and along the straps between
-# M6 straps. M6 keeps its 10.8 um pitch, since its straps are the slice pins.
+# M5 straps run at 2.7 um over the columns and 3.6 um over the spines. With 10.8 um over the
+# spines the spine cells dropped up to 1.2%, most of it along the rails between straps and
+# along the straps between M6 straps. With 2.7 um there too, global routing ended with 63
+# gcell edges over the reserve and the routed slice missed setup by 66 ps. M6 keeps its
+# 10.8 um pitch, since its straps are the slice pins.
 set strap_pitch 2.7
 foreach column $columns {
   lassign $column left right
@@ -42,11 +44,12 @@ foreach column $columns {
 }
 
 # spine straps keep 2 um from the columns, clear of the ladder pins
+set spine_pitch 3.6
 foreach spine $spines {
   lassign $spine left right
-  set count [expr {int(($right - $left - 4.0) / $strap_pitch) + 1}]
-  set offset [expr {$left + ($right - $left - ($count - 1) * $strap_pitch) / 2 - 0.2 - $core_left}]
-  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  set count [expr {int(($right - $left - 4.0) / $spine_pitch) + 1}]
+  set offset [expr {$left + ($right - $left - ($count - 1) * $spine_pitch) / 2 - 0.2 - $core_left}]
+  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_pitch \
     -offset $offset -number_of_straps $count
 }
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
@@ -59,8 +62,9 @@ define_pdn_grid -name ladder -voltage_domains CORE -macro -cells fakeram_256x128
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid ladder -layers {M4 M5}
 
-# A credit macro stands in a spine, where one strap fed it at the old spine pitch (10.5 mV of
-# drop). Its own straps keep 1.2 um from its edges, and the spine straps stop short of it.
+# A credit macro stands in a spine, where one strap fed it at 10.8 um (10.5 mV of drop). It
+# has straps of its own at the column pitch, 1.2 um in from its edges, and the spine straps
+# stop short of it.
 define_pdn_grid -name credit -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid credit -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
