@@ -436,7 +436,7 @@ Each slice has two chains, which end on slice pins at the outer edge. In the RTL
 Power grid
 ==========
 
-VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, so each rail's bumps are 100 um apart along a row or column, about 64 per rail (an estimate). M9 and M8 carry power only. Every bump column and row has one wide strap per rail beside it, and each bump lands on its own rail's strap. Five more strap pairs run between neighbouring bump lines on M8 and M9, a pitch of 8.33 um per rail, because one pair per bump line dropped 10.8% against the top's share of 1.9% at an estimated 1.23 W (runs/top_grid_dr8.rst). M7 straps cross every slice and meet the slice's M6 power pins. In the slice the M5 straps are dense over the macro columns and sparse over the spines, to leave the lane buses their tracks, and the M6 straps are uniform at a 10.8 um pitch. The grid is tried against the bumps, with an estimated power, from the first floorplan on. The IR shares are derived under Sizes and margins.
+VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, so each rail's bumps are 100 um apart along a row or column, about 64 per rail (an estimate). M9 and M8 carry power only. Every bump column and row has one wide strap per rail beside it, and each bump lands on its own rail's strap. Five more strap pairs run between neighbouring bump lines on M8 and M9, a pitch of 8.33 um per rail, because one pair per bump line dropped 10.8% against the top's share of 1.9% at an estimated 1.23 W (runs/top_grid_dr8.rst). M7 straps cross every slice and meet the slice's M6 power pins. In the slice the M5 straps run at a 2.7 um pitch over the macro columns and at 3.6 um over the spines, each credit macro has M5 straps of its own at 2.7 um, and the M6 straps run at a uniform 10.8 um pitch and form the slice's power pins. With straps 10.8 um apart over the spines the slice dropped 1.5% at the credit macros and 1.2% at the spine cells, against its share of 0.5%. At 2.7 um over the spines the global route overflowed three times as many gcell edges and the routed slice missed setup, so the spines keep 3.6 um (run record Slice static drop). The grid is tried against the bumps, with an estimated power, from the first floorplan on. The IR shares are derived under Sizes and margins.
 
 Size
 ====

@@ -61,6 +61,16 @@ standard-cell area without macros.
      - 0 judged (55,836 markers of rules that stock blocks break)
      - 13,718
      - slice_route.rst
+   * - slice grid, M5 at 3.6 um over the spines
+     - slice
+     - routed, ECO, GDS; static drop not judged yet
+     - +5.8
+     - 0
+     - +8.1
+     - 17 over the 15% reserve
+     - 0
+     - 13,774
+     - slice_ir.rst
    * - top grid (DR8)
      - top
      - placement, static drop

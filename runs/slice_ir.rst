@@ -1,0 +1,115 @@
+Slice static drop
+=================
+
+The slice's full sign-off failed its static drop check at 1.50% on VDD and 1.54% on VSS,
+against the slice's share of 0.5% of the supply. The grid now has M5 straps at 3.6 um over the
+spines, where they stood 10.8 um apart, and a strapped grid of its own over each credit macro.
+The slice was placed and routed again on the new grid. It routes with no router marker and
+meets setup and hold. The drop on the routed slice had not been judged when this record was
+written (see Not checked).
+
+Cause
+-----
+
+Sign-off feeds each supply net over its 19 M6 pin shapes, so M6 adds no drop inside the slice,
+and all of it builds up between M6 and the cells. The report of the full run gave:
+
+::
+
+    fail drop/VDD: 1.4966 % (at most 0.5), 10.5 mV at u_credit.u_bank0.u_ram (30.2, 173.328)
+    fail drop/VSS: 1.5437 % (at most 0.5), 10.8 mV at u_credit.u_bank1.u_ram (75.032, 172.944)
+    Worstcase IR drop: 1.05e-02 V
+    Average IR drop  : 1.39e-03 V
+
+The currents and voltages that the check writes for every segment and pin show two separate
+problems.
+
+* Each credit macro (16.72 um wide, 4.8 mW with its 1.2 mW allowance) was crossed by a single
+  VDD and a single VSS strap of the spine. All of its 6.8 mA ran through the 28 M4 to M5 vias
+  of that strap and through its two vias up to M6, at 3.0 mA each. Along the strap alone the
+  drop was about 7.9 mV of the 10.5 mV, and about 2 mV lay in the two M5 to M6 vias. The
+  ladder macros, under straps 2.7 um apart, dropped 1.2 mV at 9 mA.
+* The spine cells dropped up to 8.4 mV (1.2%), worst at ``clkbuf_leaf_94_clk`` (161.7, 43.5).
+  Of its 8.3 mV on VDD, about 3.7 mV lay along the M1 and M2 rails between two straps
+  10.8 um apart, 3.0 mV along the M5 strap between two M6 straps, and 1.6 mV in the via stack
+  from M2 to M5 and the via to M6. Most spine cells dropped 3 to 7 mV.
+
+So straps over the credit macros alone would have left the spine cells above the limit. The
+rail part falls with the square of the M5 pitch, the strap part with the M5 pitch times the
+square of the M6 pitch, and the via part with the M5 pitch.
+
+Fix
+---
+
+The grid keeps M6 at 10.8 um, since its straps are the slice's power pins. The M5 straps over
+the spines run at 3.6 um, so every third one stands where a strap stood before, and the
+credit macros have straps of their own at 2.7 um, 1.2 um in from their edges, with vias to M4
+and M6. The spine straps stop short of the credit macros. The columns keep their straps. The
+routing reserves are unchanged.
+
+Scaling the measured parts to the new pitches gives about 0.4 mV along the rails, 1.0 mV
+along the strap and 0.5 mV in the vias at the worst spine cell, so about 1.9 mV (0.28%). A
+credit macro now has six straps of each rail and twelve vias to M6, for about 1.7 mV (0.24%).
+Both figures are estimates until the check has run on the routed slice.
+
+Spine straps at 2.7 um were tried first. They gave the same M5 pitch as the columns and an
+estimated 1.4 mV, but they take a third more M5 tracks than straps at 3.6 um, and their via
+stacks block M3 and M4 at every rail. The global route ended with 63 gcell edges over the 15%
+reserve, a net of 91 um was routed in 168.7 um, and the routed slice missed setup by 66.3 ps
+at SS before its ECO. The ECO stage then stopped on a slew of 407.5 ps at ``_128614_/B2``
+against 320 ps. The tree of that run also came out 50 ps later than at 3.6 um (mean insertion
+289.0 against 239.2 ps by the tree's estimate), so not all of the loss is the grid's.
+
+What ran
+--------
+
+Synthesis (20 s), then ``make slice-place FLOW_THREADS=4`` (floorplan and placement, 2 min
+13 s) on the 2.7 um grid, and ``make slice-final FLOW_THREADS=3`` through the ECO (11 min 25 s,
+floorplan and placement included, which the thread count made the flow rerun; they came out
+the same). The 3.6 um grid then ran ``make slice-final FLOW_THREADS=3`` from the floorplan to
+the GDS in 11 min 21 s. Sign-off ran ``--only lock,ir,grid,macros`` on the placed and on the
+routed DEF.
+
+Results
+-------
+
+================================ ================ ================ ================
+Figure                           before (10.8 um) 2.7 um spines    3.6 um spines
+================================ ================ ================ ================
+Static drop, VDD                 1.4966%          not run          not judged yet
+Static drop, VSS                 1.5437%          not run          not judged yet
+Placement, SS setup (ps)         +25.5            +27.3            +30.6
+Clock tree, mean insertion (ps)  --               289.0            239.2
+Global route, SS setup (ps)      +10.5            -43.5            +3.4
+Global route, edges over reserve 20               63               17
+Routed, SS setup (ps)            +8.6             -66.3 (no ECO)   +5.8
+Routed, FF hold (ps)             +6.7             +6.8 (no ECO)    +8.1
+Router markers                   0                0                0
+Wire (um)                        1,066,122        --               1,061,992
+Vias                             1,255,129        --               1,257,719
+Standard cells (um2)             13,718           --               13,774
+================================ ================ ================ ================
+
+The drop before is the full sign-off's. The routed slack is the flow's, on its own extraction,
+after the ECO. On the routed 3.6 um slice, sign-off's ``grid`` (7 of 7) and ``macros``
+(11 of 11) pass. On the placed 2.7 um slice they passed as well.
+
+Not checked
+-----------
+
+* The drop check cannot judge a placed slice. It simulates the workload on the layout's
+  netlist first and then stops at the extraction, which finds no routed net:
+
+  ::
+
+      OPEN  ir           0 of 1 items passed, 6025 s
+              error run: extraction found no routed net
+
+  That run took 100 minutes, nearly all of it the workload simulation.
+* The drop check on the routed 3.6 um slice (``signoff run signoff/fxagg_slice.toml -j 3
+  --only lock,ir,grid,macros -D layout=build/fxagg_slice/final.def``) was still simulating the
+  workload when this record was written. Until it passes, the pending row for the slice's
+  drop stays.
+* The slice's views and abstract were not written again. The M6 pins are unchanged, but the
+  top must read the new M5 straps from a new abstract.
+* The full sign-off was not run on the new layout.
