@@ -2229,7 +2229,51 @@ module fxagg_tb;
     drain();
     sb.expect_book(200, 0);
 
+    price_span();
     markup_during_rebuild();
+  endtask
+
+  // Prices from the whole 24-bit range, in both lanes of every slice and from one provider of each
+  // bank. The other runs quote between 100,000 and 180,000. Taking a bid by the complement of its
+  // price, as the book order does, every book position sees each price bit both set and clear over
+  // the four ladders of a provider. The second ladder of each side arrives out of order.
+  task automatic price_span();
+    bit [23:0] best [2][2][4];
+    bit [23:0] sent [4];
+    bit [19:0] sizes [4];
+    int providers [4];
+    int order [4];
+    best[0][0] = '{24'hd5_5555, 24'h95_5555, 24'h55_5555, 24'h15_5555};
+    best[0][1] = '{24'hff_ffff, 24'hff_fffe, 24'hff_fffd, 24'hff_fffc};
+    best[1][0] = '{24'h15_5555, 24'h55_5555, 24'h95_5555, 24'hd5_5555};
+    best[1][1] = '{24'hff_fffc, 24'hff_fffd, 24'hff_fffe, 24'hff_ffff};
+    sizes = '{20'd1, 20'h5_5555, 20'ha_aaaa, 20'hf_ffff};
+    providers = '{4, 12, 20, 28};
+    order = '{2, 0, 3, 1};
+
+    bulk_fabric(1'b1);
+    for (int b = 0; b < 4; b++)
+      set_rate(8 + b, 24'h01_0000);
+    for (int s = 0; s < 8; s++)
+      for (int lane = 0; lane < 2; lane++)
+        foreach (providers[b])
+          post_credit(32 * s + 24 + lane, providers[b], pack_credit(28'd50_000_000, 3'd0, 1'b1));
+    bulk_fabric(1'b0);
+
+    for (int side = 0; side < 2; side++)
+      for (int ladder = 0; ladder < 2; ladder++)
+        foreach (providers[b]) begin
+          for (int i = 0; i < 4; i++)
+            sent[i] = best[side][ladder][ladder == 0 ? i : order[i]];
+          send_levels(5'(providers[b]), 4'(8 + b), 1'(side), sent[0], sizes[0], sent[1], sizes[1], sent[2], sizes[2],
+                      sent[3], sizes[3]);
+          drain();
+          for (int s = 0; s < 8; s++)
+            for (int lane = 0; lane < 2; lane++)
+              sb.expect_book(32 * s + 24 + lane, 4, providers[b], best[side][ladder][0], providers[b],
+                             best[side][ladder][1], providers[b], best[side][ladder][2], providers[b],
+                             best[side][ladder][3]);
+        end
   endtask
 
   // the rebuild in progress keeps the markup it started with, the next one takes the new value
