@@ -462,11 +462,31 @@ Size
 level          cells, estimate   cells, synthesized  macros
 ============== ================= =================== ==========================
 slice          36,000            78,995              8 of 256x128, 4 of 128x64
-top, own cells 32,000            about 37,000 placed none
+top, own cells 32,000            44,015              none
 block          320,000                               96
 ============== ================= =================== ==========================
 
 ``PROVIDERS_PER_CYCLE`` is planned at 4 and allowed from 2 to 4. The slice synthesizes to 78,995 cells at 4 and 60,874 at 2. It stays at 4, because only 4 meets the update interval of 136 cycles and the first-book bound of 32 cycles that the sign-off limits hold, and because the limits' planned size for the slice, 72,000 cells, lies nearest to it. The estimate of 36,000 cells was low mainly for the lanes' tournaments, the credit buffer and the memory BIST (runs/slice_size.rst).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 56012a4. From there on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit. The freeze holds these figures as targets:
+
+====================================== =========================================
+item                                   value
+====================================== =========================================
+slice outline                          208.656 x 199.8 um (41,689 um2)
+slice core utilization at placement    62.9% (25,661 of 40,812 um2 of core)
+die outline                            944.624 x 453.6 um
+die area                               0.4285 mm2
+====================================== =========================================
+
+The slice's outline is the one its 63% utilization gives for four macro columns with two
+spines, and the die is the two rows of four slices with a west column of 60 um, an east column
+of 26 um, channels of 8 um between columns and 12 um between the rows, a south margin of 24 um
+and a north margin of 18 um.
 
 Decisions settled by model checking
 ===================================
