@@ -121,6 +121,46 @@ standard-cell area without macros.
      - not run
      - --
      - top_place.rst
+   * - top placed, runs 22 to 26
+     - top
+     - RTL changes for the late paths; run 26 at a6a4456, on run 21's slice abstract
+     - +36.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - --
+     - top_place.rst
+   * - top placed, CI flow at 67f8ff5
+     - top
+     - on the abstract of the slice with its new grid, from a clean build folder
+     - +63.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - --
+     - top_place.rst
+   * - top congestion, two beats (DR12)
+     - top
+     - global route of the placed top at 191229a
+     - --
+     - --
+     - --
+     - 170 over the reserve, none over capacity, busiest cut 47%
+     - --
+     - --
+     - top_congestion_dr12.rst
+   * - top own clock tree (DR9)
+     - top
+     - own trunk, H-tree and region taps, balanced, repair after the tree, at 191229a
+     - -86.1 (after the tree)
+     - --
+     - +3.7
+     - global route of an earlier variant stopped, 6,860 over in the channel
+     - not run
+     - --
+     - top_route.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)
