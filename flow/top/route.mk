@@ -19,6 +19,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
+# No repair at global route: its parasitics price the clock trunk at the minimum width, since
+# the estimate knows no rule's width, and the skew that it then sees between the slices' pins
+# and the taps took 16,494 hold buffers that the wide trunk does not need.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # routing: layer reserves are set before global routing, since the stock flow applies
 # FASTROUTE_TCL at the floorplan only
 export TOP_ROUTE_LAYERS_TCL = $(FXAGG_ROOT)/flow/top/fastroute.tcl
