@@ -30,3 +30,6 @@ export TOP_ROUTE_LAYERS_TCL = $(FXAGG_ROOT)/flow/top/fastroute.tcl
 
 # only filler cells fill the rows after routing
 override export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FXAGG_ROOT)/flow/top/final_rc.tcl
