@@ -1,9 +1,8 @@
 # Balance the top's clock after the tree builder (DR9): every region tap is delayed until its
 # registers are clocked the slice's own insertion after the slices' clock pins, so that a top
 # register and the slice register across a port see the same edge. Arrivals are read at the
-# slow corner: the trunk's up to each tap with the wide wires' values (clock_trunk_rc), the
-# tree below each tap with the layers' own. Each tap gets a chain of LVT buffers at its input,
-# in two rounds, the first aiming short so that the second only adds.
+# slow corner with placement parasitics. Each tap gets a chain of LVT buffers at its input, in
+# two rounds, the first aiming short so that the second only adds.
 
 set block [ord::get_db_block]
 set ::pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -59,23 +58,14 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# mean arrival at the slice pins and at each tap's registers: the trunk at the wide wires'
-# values up to the tap's input, the tree below it at the layers' own
+# mean arrival at the slice pins and at each tap's registers
 proc clock_means {taps slice_pins} {
   set block [ord::get_db_block]
-  clock_trunk_rc
   estimate_parasitics -placement
   set means [dict create]
   dict set means slice_pins [mean_arrival $slice_pins]
   foreach tap $taps {
-    dict set means $tap [arrival $tap/A]
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
-  foreach tap $taps {
-    set below [expr {[mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]] - [arrival $tap/A]}]
-    dict set means $tap [expr {[dict get $means $tap] + $below}]
+    dict set means $tap [mean_arrival [clock_sinks [[[$block findInst $tap] findITerm Y] getNet]]]
   }
   return $means
 }

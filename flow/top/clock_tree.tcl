@@ -30,20 +30,6 @@ foreach iterm [concat $slice_pins $register_pins] {
   $iterm disconnect
 }
 
-# The estimates price a clock trunk by its layers, whatever its rule's width, so the trunk's
-# delay is estimated with the layers set to the wide wires' values: resistance scaled by the
-# widths, capacitance taken 1.4 times the minimum width's for the wider plate.
-proc clock_trunk_rc {} {
-  foreach {layer resistance capacitance width} {
-    M4 2.03083E-02 1.89434E-01 0.024 M5 1.93005E-02 1.71593E-01 0.024
-    M6 1.18619E-02 1.76146E-01 0.032 M7 1.25311E-02 1.47030E-01 0.032
-  } {
-    set wide [expr {$layer in {M4 M5} ? 0.12 : 0.16}]
-    set_layer_rc -layer $layer -resistance [expr {$resistance * $width / $wide}] \
-      -capacitance [expr {$capacitance * 1.4}]
-  }
-}
-
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -102,8 +88,8 @@ set middle_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 set west_h [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_h [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 
-# A line of buffers along waypoints, one at least every 250 um on the wide trunk rule below.
-# Returns the last buffer's net.
+# A line of buffers along waypoints, one at least every 100 um, since a longer run of M6 or M7
+# at the minimum width slews past 150 ps at the slow corner. Returns the last buffer's net.
 proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
   upvar 1 line_nets line_nets
   set net $input_net
@@ -129,7 +115,7 @@ proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
 }
 
 if {![info exists ::clock_step]} {
-  set ::clock_step 250.0
+  set ::clock_step 100.0
 }
 set line_nets {}
 set root [clock_buffer clk_root BUFx24_ASAP7_75t_L 4.0 [expr {$die_height - 8.0}] $clock_net]
@@ -263,10 +249,10 @@ foreach iterm $register_pins {
   $iterm connect [nearest_tap $x $y]
 }
 
-# Trunk and feeders on wide wires at double spacing. The width tables of M4 to M7 allow no
-# double width, so they take the next widths, 0.12 um on M4 and M5 and 0.16 um on M6 and M7,
-# about a fifth of the minimum width's resistance.
-create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.12 M6:M7 0.16}
+# Trunk and feeders at double spacing. The width tables of M4 to M7 allow no double width,
+# and the extraction priced a trunk net on a 0.16 um rule at 9.9 ohm/um, about the minimum
+# width's resistance, so the trunk keeps the minimum width.
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.024 M6:M7 0.032}
 foreach net $line_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
