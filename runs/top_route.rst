@@ -1,13 +1,27 @@
-First routed trial of the top
-=============================
+Top clock tree, routing and GDS
+===============================
 
-The top was taken from its placement (top_place.rst, run 17) through the stock clock tree, the
-repair after it and global routing, on the routed slice's views (slice_route.rst), in a build
-folder of its own (``make top-final TOP_BUILD=build/fxagg_routed``, 8 threads). Global routing
-did not converge and was stopped, so the top has no detailed route, GDS or sign-off yet.
+The top is routed to GDS with its own clock tree (DR9), on the slice's routed views with its
+new grid (slice_ir.rst), and its detailed route ends with no violation. Flat timing across both
+levels misses setup by 125 ps at SS, on the broadcast trunk into the column registers, and hold
+by 29 to 35 ps at the book ports' outputs; the clock insertion is 961 ps at SS against 650 ps.
+The first trial of this record, on the stock tree, did not route.
 
-Clock tree
-----------
+The runs took the flow's stages from the placement (``make top-flat TOP_BUILD=<scratch>
+FXAGG_SLICE_VIEWS=build/fxagg_slice/views``, 4 threads for placement, 6 for the tree and
+routing), each in a scratch build folder, and ``flow/flat_timing.tcl`` read both levels' final
+netlists with each slice copy's parasitics, every mode at both corners.
+
+First trial: stock tree
+-----------------------
+
+The first trial took run 17's placement (top_place.rst) through the stock clock tree, the
+repair after it and global routing, on the slice views before the new grid
+(``make top-final TOP_BUILD=build/fxagg_routed``, 8 threads). Global routing did not converge
+and was stopped.
+
+Its clock tree
+~~~~~~~~~~~~~~
 
 The stock tree builder took the 11,855 sinks of ``clk`` (the top's registers and the eight
 slices' clock pins) as one tree::
@@ -22,54 +36,8 @@ plain sinks. After the tree the repair left setup at -366.8 ps (SS) and -76.8 ps
 8,155 hold buffers to bring hold to +22.1 ps and +0.9 ps, most of them on paths that the 344 ps of
 skew opened.
 
-Own clock tree (DR9)
---------------------
-
-The plan's tree is built by ``flow/top/clock_tree.tcl`` before the tree builder runs. The clock
-pin at the northwest corner feeds LVT buffers (BUFx16f) every 250 um on wide wires: a trunk
-down the west column and along the channel to an H whose four ends drive the two slices of
-each column, and feeders down the west column, along the north margin, and along the channel
-on to the east column, with the south margin's taps hung from the channel's over the south
-slices. Each of 17 regions has a tap for its clock gates and one for its ungated registers,
-and each clock gate stands at the centre of its registers. The tree builder serves only the
-taps, the nets behind the gates and ``hclk``. ``flow/top/clock_balance.tcl`` then pads each
-tap, and the slice trunk if needed, until the registers are clocked 279.6 ps (the slice's
-insertion at SS, from its views) after the slices' clock pins.
-
-M4 to M7 have width tables with no double width (0.032 then 0.16 um on M6 and M7), so the trunk
-takes 0.12 um on M4 and M5 and 0.16 um on M6 and M7, at double spacing. At the minimum width
-the placement estimate gave about 45 ps for each 100 um, and no buffer size, spacing or
-inverter pair brought the slice pins under 530 ps. The estimate prices a trunk by its layers
-whatever its rule's width, so the balance and the repair after the tree set the layers to the
-wide wires' values for the clock (resistance scaled by width, capacitance 1.4 times), while
-the signals keep the values they were given before.
-
-Runs on one placement of commit 191229a (the routed slice's views, 4 threads, scratch build
-folders), with arrivals by estimate at SS:
-
-================================================ =========== ================= =========== ========
-Tree                                             slice pins  registers         setup SS    hold FF
-                                                 (ps)        (ps)              (ps)        (ps)
-================================================ =========== ================= =========== ========
-stock tree builder (the first trial, run 17)     --          800 to 1,144      -366.8      +0.9
-own tree, minimum-width trunk every 100 um       729         614 to 1,422      -648.7      -225.8
-own tree, wide trunk, repair priced at minimum   339         613 to 642 mean   -733.7      +1.4
-own tree, wide trunk, gates cloned per region    339         614 to 642 mean   -102.9      +4.2
-own tree, wide trunk, one gate at its registers  339         616 to 642 mean   -86.1       +3.7
-================================================ =========== ================= =========== ========
-
-The register column gives the range of the taps' means, or of single registers where marked
-otherwise. In the last run the trunk reaches the slices' pins at 339 ps and the registers'
-taps at 616 to 642 ps, so the insertion is within about 10 ps of DR9's 650 ps by estimate, and
-the spread across slices is under 2 ps. Single registers still spread by up to 190 ps within
-some regions, where one clock gate's registers cover a large area. The repair after that tree
-took 4,506 hold buffers (8,155 with the stock tree). Cloning each clock gate into the regions
-of its registers evened the tree, but the enables then crossed the die. These figures are
-estimates. The measurement that DR9 asks for, on the flat extracted network at both corners,
-waits for the routed top.
-
-Global routing
---------------
+Its global route
+~~~~~~~~~~~~~~~~
 
 The top's global route stopped converging in its extra iterations::
 
@@ -90,6 +58,52 @@ The first DR12 run, on the placement with one broadcast branch register, had the
 and their repeaters add the wires to the slice pins there. The broadcast was taken back to two
 stages, the trunk feeding the four column copies over one bus.
 
+Own clock tree (DR9)
+--------------------
+
+The plan's tree is built by ``flow/top/clock_tree.tcl`` before the tree builder runs. The clock
+pin at the northwest corner feeds LVT buffers (BUFx16f) every 100 um at double spacing: a trunk
+down the west column and along the channel to an H whose four ends drive the two slices of
+each column, and feeders down the west column, along the north margin, and along the channel
+on to the east column, with the south margin's taps hung from the channel's over the south
+slices. Each of 17 regions has a tap for its clock gates and one for its ungated registers,
+and each clock gate stands at the centre of its registers. The tree builder serves only the
+taps, the nets behind the gates and ``hclk``. ``flow/top/clock_balance.tcl`` then pads each
+tap, and the slice trunk if needed, until the registers are clocked 279.6 ps (the slice's
+insertion at SS, from its views) after the slices' clock pins.
+
+M4 to M7 have width tables with no double width (0.032 then 0.16 um on M6 and M7). At the
+minimum width the placement estimate gives about 45 ps for each 100 um, and no buffer size,
+spacing or inverter pair brought the slice pins under 530 ps. A trunk on a rule of 0.16 um on
+M6 and M7, a buffer every 250 um, was tried next: its balance and repair priced the trunk at
+the wide wires' values (resistance scaled by width, capacitance 1.4 times), which put the
+slices' pins at 338 ps. Routed and extracted, though, a trunk net of that rule came out at
+9.9 ohm/um, about the minimum width's resistance, and the pins arrived near 620 ps, so the tree
+went back to the minimum width every 100 um, balanced on the estimate that the extraction
+agrees with.
+
+Runs up to the tree's repair, on one placement of commit 191229a (the slice views before the
+new grid), with arrivals by estimate at SS:
+
+================================================ =========== ================= =========== ========
+Tree                                             slice pins  registers         setup SS    hold FF
+                                                 (ps)        (ps)              (ps)        (ps)
+================================================ =========== ================= =========== ========
+stock tree builder (the first trial, run 17)     --          800 to 1,144      -366.8      +0.9
+own tree, minimum-width trunk every 100 um       729         614 to 1,422      -648.7      -225.8
+own tree, wide trunk, repair priced at minimum   339         613 to 642 mean   -733.7      +1.4
+own tree, wide trunk, gates cloned per region    339         614 to 642 mean   -102.9      +4.2
+own tree, wide trunk, one gate at its registers  339         616 to 642 mean   -86.1       +3.7
+================================================ =========== ================= =========== ========
+
+The register column gives the range of the taps' means, or of single registers where marked
+otherwise. Cloning each clock gate into the regions of its registers evened the tree, but the
+enables then crossed the die, so each gate stands at the centre of its registers instead. The
+wide-trunk figures of the last three rows did not survive extraction (below).
+
+Global routing after the own tree
+---------------------------------
+
 With the broadcast in two beats (top_congestion_dr12.rst) the placed top's channel is at 47%
 of its free tracks. After the own tree and its repair (the run with the trunk priced at the
 minimum width, commit 191229a, 15% reserve on every layer) the global route still stopped::
@@ -103,8 +117,53 @@ The router also dropped the wide rule from 17 trunk and feeder nets there. The c
 take the column's 272 branch registers, the H-tree's end and the channel tap's tree; what the
 repair after the tree added there is not yet counted.
 
+Routed top
+----------
+
+Two runs went from the placement of commit 56012a4 to GDS on the slice views of the new grid:
+run A with the wide trunk every 250 um (the flow at 8bffc8d), and run
+B with the minimum-width trunk every 100 um (99f4694). Neither repairs at global route, whose
+parasitics would have priced the trunk differently from the tree's repair; in run A's first
+attempt the repair there added 16,494 hold buffers and reached its limit. Both detailed routes
+end with no violation.
+
+============================================ ================ ================
+Figure                                       run A            run B
+============================================ ================ ================
+tree: slices' pins, taps' means (estimate)   338, 607 to 634  586, 861 to 893
+setup / hold SS after the tree's repair      -10.6 / +27.5    -66.6 / +22.4
+hold FF after the tree's repair              +15.0            +3.0
+hold buffers of that repair                  5,093            12,417
+global route over the 15% reserve            393 edges        522 edges
+detailed route                               0 violations     0 violations
+wire, vias                                   --               1,532,412 um, 1,011,472
+============================================ ================ ================
+
+Flat timing of the final netlists (``make top-flat``), worst slack in ps and the clock's
+insertion at the registers, each mode at each corner in a session of its own:
+
+====================== =============== =============== =============== ===============
+Run, corner            func setup      func hold       insertion       across slices
+====================== =============== =============== =============== ===============
+A, SS                  -233.6          -173.0          937.0           40.4
+A, FF                  -9.1            -212.1          658.7           33.1
+B, SS                  -125.1          -28.6           960.8           13.6
+B, FF                  +137.0          -34.9           598.0           12.0
+====================== =============== =============== =============== ===============
+
+The shift and BIST modes give the same hold and BIST the same setup; shift's setup is over 4 ns
+at both corners. In run B the slices' registers are clocked at 871 to 885 ps on average at SS
+and the top's at 856 ps, so the boundary is within about 30 ps, and the worst setup paths run
+from the broadcast trunk into the column registers (``u_broadcast.branch_high[460]``, -125.1 ps
+at SS), which the channel's routed wires made longer than the placement estimate had. The hold
+misses are the book ports' outputs (``bk0_data[15]``, -28.5 ps at SS), whose registers are
+clocked late against the ports' budgets. Both want a repair on the routed database, which the
+top's flow does not have yet; the slice's ECO stage (``flow/slice/report_routed.tcl`` and its
+hook) is the model.
+
 Not run
 -------
 
-Detailed routing, GDS, parasitic extraction, the top's sign-off, flat timing across the
-hierarchy, the DR9 clock measurement and the top's static IR on the routed grid.
+The repair of the routed top, its full sign-off (a run of the layout and timing checks alone is
+recorded in signoff.csv's neighbour, below), the top's own static drop on the routed grid, and
+the DRC and LVS of the merged GDS.
