@@ -161,6 +161,26 @@ standard-cell area without macros.
      - not run
      - --
      - top_route.rst
+   * - top routed, run A
+     - top
+     - own tree on a 0.16 um trunk rule, routed, GDS, flat timing (8bffc8d)
+     - -233.6 (flat, SS)
+     - --
+     - -212.1 (flat, FF)
+     - 393 over the reserve, all with free tracks
+     - 0
+     - --
+     - top_route.rst
+   * - top routed, run B
+     - top
+     - own tree at the minimum width, routed, GDS, flat timing (99f4694)
+     - -125.1 (flat, SS)
+     - --
+     - -34.9 (flat, FF)
+     - 522 over the reserve, all with free tracks
+     - 0
+     - --
+     - top_route.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)
