@@ -199,7 +199,7 @@ Book chains
 
 Each row has a chain of four nodes, one beside each slice, from west to east, and the east node feeds the egress. A node buffers two books (main and spare) and loads one a cycle, either the book of its own slice or the main book of its west neighbour. Node ``k`` of a row takes one book of its own slice for every ``k`` books that it passes from the west, and takes its own book at once when the west offers none, so each slice of a busy row gets a quarter of the port. The node writes the slice number into taker bits [7:5] as the book enters.
 
-A slice's book first enters an offer buffer of two entries at its node, and the node arbitrates on the head of that buffer. ``bk_valid`` leaves the slice about 280 ps into the cycle (the slice's clock insertion and its output path), and neighbouring nodes stand up to 200 um apart, so a choice made on ``bk_valid`` in the same cycle did not fit the period at the slow corner. With the buffer, ``bk_valid`` reaches only the buffer's own registers and clock-gate enables, ``bk_ready`` is the buffer's ready register, and the ready that a node returns to its west neighbour is formed from registers of the two nodes. The buffer adds one cycle to the first-book latency and keeps the rate of one book a cycle per node. The chain is empty when every main, spare and offer entry is empty.
+A slice's book first enters an offer buffer of two entries at its node, and the node arbitrates on the head of that buffer. ``bk_valid`` leaves the slice about 280 ps into the cycle (the slice's clock insertion and its output path), and neighbouring nodes stand up to 200 um apart, so a choice made on ``bk_valid`` in the same cycle did not fit the period at the slow corner. With the buffer, ``bk_valid`` reaches only the buffer's own registers and clock-gate enables, ``bk_ready`` is the buffer's ready register, and the ready that a node returns to its west neighbour is formed from registers of the two nodes. The buffer holds neither the slice bits (7:5), which the node fills in with its slice number, nor the reserved bits (27:22), which the node sets to zero. The buffer adds one cycle to the first-book latency and keeps the rate of one book a cycle per node. The chain is empty when every main, spare and offer entry is empty.
 
 Performance budgets
 ===================

@@ -21,8 +21,10 @@ module fxagg_book_chain
 
   localparam int NODES = 4;
 
-  // the offer register leaves out the slice bits, which the node fills in
-  localparam int OFFER_W = BOOK_W - 3;
+  // The offer register leaves out the slice bits, which the node fills in, and the reserved
+  // bits 27:22, which every slice drives low; registered, they were timing endpoints with no
+  // path at all.
+  localparam int OFFER_W = BOOK_W - 9;
 
   logic [NODES-1:0]              offer_valid;
   logic [NODES-1:0][OFFER_W-1:0] offer_data;
@@ -69,7 +71,7 @@ module fxagg_book_chain
       .open      (1'b1),
       .in_valid  (bk_valid[k]),
       .in_ready  (bk_ready[k]),
-      .in_data   ({bk_data[k][BOOK_W-1:8], bk_data[k][4:0]}),
+      .in_data   ({bk_data[k][BOOK_W-1:28], bk_data[k][21:8], bk_data[k][4:0]}),
       .out_valid (offer_valid[k]),
       .out_ready (local_turn[k]),
       .out_data  (offer_data[k]),
@@ -96,7 +98,7 @@ module fxagg_book_chain
     assign local_take[k] = offer_valid[k] && local_turn[k];
     assign up_take[k] = up_valid[k] && in_ready[k] && !local_take[k];
     assign push[k] = local_take[k] || up_take[k];
-    assign push_data[k] = local_take[k] ? {offer_data[k][OFFER_W-1:5], SLICE, offer_data[k][4:0]} : up_data[k];
+    assign push_data[k] = local_take[k] ? {offer_data[k][OFFER_W-1:19], 6'b0, offer_data[k][18:5], SLICE, offer_data[k][4:0]} : up_data[k];
     assign pop[k] = main_valid[k] && next_ready[k];
 
     assign main_load[k] = (push[k] && (!main_valid[k] || pop[k])) || (spare_valid[k] && pop[k]);
