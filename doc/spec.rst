@@ -472,7 +472,9 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 56012a4. From there on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The freeze holds these figures as targets:
+a review or a failing test, named in its commit. The first such change (a9f0fef) keeps the
+book's reserved bits out of the book chain's offer buffer, after the early sign-off found those
+registers to be timing endpoints with no path. The freeze holds these figures as targets:
 
 ====================================== =========================================
 item                                   value
