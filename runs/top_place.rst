@@ -128,7 +128,10 @@ and the port queues.
 
 The abstract that CI builds from the present slice floorplan differs from run 21's (CI gave
 -137.1 ps at a655b54 where run 21 gave -189.3 ps), so CI's figure for the same RTL is the one
-that the README quotes.
+that the README quotes. On the abstract of the slice with its new grid (slice_ir.rst) the CI
+flow gives +63.9 ps at 56012a4, and +16.0 ps at a9f0fef, whose only RTL change takes the
+book's reserved bits out of the chain's offer buffer; that change moved the global placement
+again, as every change before it did.
 
 Not checked
 -----------
