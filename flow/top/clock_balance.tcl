@@ -83,7 +83,7 @@ proc pad_input {name count} {
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     [$pad findITerm A] connect $feeder
-    set feeder [odb::dbNet_create $block [$pad getName]]
+    set feeder [odb::dbNet_create $block [$pad getName]_out]
     $feeder setSigType CLOCK
     [$pad findITerm Y] connect $feeder
   }

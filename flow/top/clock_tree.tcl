@@ -30,6 +30,8 @@ foreach iterm [concat $slice_pins $register_pins] {
   $iterm disconnect
 }
 
+# Each buffer's output net takes the buffer's name with _out, since a netlist may not give a
+# net and an instance one name.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +43,7 @@ proc clock_buffer {name master x y input_net} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
