@@ -161,9 +161,42 @@ clocked late against the ports' budgets. Both want a repair on the routed databa
 top's flow does not have yet; the slice's ECO stage (``flow/slice/report_routed.tcl`` and its
 hook) is the model.
 
+Sign-off checks of run B
+------------------------
+
+``signoff run signoff/fxagg.toml -j 3 --only lock,size,structure,crossings,placement,macros,
+grid,routing,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` on run B's
+layout, with the slice's routed views, was a run of those checks alone and no sign-off. By the
+time of this record it gave::
+
+    PASS  size         2 of 2 items passed, 104 s
+    PASS  placement    4 of 4 items passed, 297 s
+    PASS  grid         7 of 7 items passed, 2559 s
+    PASS  corners      14 of 14 items passed, 4424 s
+    PASS  macros       7 of 7 items passed, 4426 s
+    ERROR structure    0 of 1 items passed, 99 s
+            error run: yosys exited with 1: .../final.v:146111: ERROR: Cannot add cell `\clk_column_0_1' because a signal with the same name was already created
+    FAIL  parasitics   0 of 3 items passed, 4407 s
+            fail SS: 659 of 74879 loaded nets have no or partial parasitics (unrouted or open?): clk_column_0_1, ...
+    FAIL  electrical   9 of 19 items passed, 4408 s
+            fail slew/func/SS: 28 pins over; worst _52302_/B1 0.5781 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: hwdata[9]
+    FAIL  slack        32 of 54 items passed, 4417 s
+            fail setup/func/SS: -0.2188 ns, u_broadcast.trunk_data[52]$_DFF_P_/QN to u_broadcast.branch_high[460]$_DFF_P_/D; 598 of 35801 endpoints miss
+            fail hold/func/SS: -0.13799 ns, u_slice0/bk_data[91] to u_north_chain.g_node[0].u_offer.spare_data[88]$_DFF_P_/D; 1115 of 35792 endpoints miss
+            fail output_hold/func/FF: -0.009978 ns, u_egress.u_bk0.out_data[183]$_DFF_P_/QN to bk0_data[183]; 447 of 486 endpoints miss
+
+The clock tree's buffers and their output nets shared names, which a netlist does not allow:
+the structure and crossings checks could not read it, and the tree's 659 nets went without
+parasitics in sign-off's own timing, which times the slice by its Liberty views. The flow now
+names each net apart from its buffer (commit after 99f4694); the top has not been routed again
+since. The sign-off's slack is therefore worse than the flat timing's (setup -218.8 ps against
+-125.1 ps at SS, hold -138.0 ps at the book chain's offer registers against -28.6 ps), and is
+to be read again on a routed top with the names fixed. ``crossings``, ``routing``, ``clocks``,
+``sdc``, ``constrained`` and ``exceptions`` had not ended.
+
 Not run
 -------
 
-The repair of the routed top, its full sign-off (a run of the layout and timing checks alone is
-recorded in signoff.csv's neighbour, below), the top's own static drop on the routed grid, and
-the DRC and LVS of the merged GDS.
+The repair of the routed top, its full sign-off (function, gatesim, power and drop, DRC and LVS
+of the merged GDS included), and the top's own static drop on the routed grid.
