@@ -5,8 +5,8 @@ The slice's full sign-off failed its static drop check at 1.50% on VDD and 1.54%
 against the slice's share of 0.5% of the supply. The grid now has M5 straps at 3.6 um over the
 spines, where they stood 10.8 um apart, and a strapped grid of its own over each credit macro.
 The slice was placed and routed again on the new grid. It routes with no router marker and
-meets setup and hold. The drop on the routed slice had not been judged when this record was
-written (see Not checked).
+meets setup and hold. Its full sign-off at commit 67f8ff5 gives a drop of 0.547% on VDD and
+0.543% on VSS, a third of what it was, but still over 0.5%, worst at a credit macro.
 
 Cause
 -----
@@ -76,8 +76,8 @@ Results
 ================================ ================ ================ ================
 Figure                           before (10.8 um) 2.7 um spines    3.6 um spines
 ================================ ================ ================ ================
-Static drop, VDD                 1.4966%          not run          not judged yet
-Static drop, VSS                 1.5437%          not run          not judged yet
+Static drop, VDD                 1.4966%          not run          0.547%
+Static drop, VSS                 1.5437%          not run          0.543%
 Placement, SS setup (ps)         +25.5            +27.3            +30.6
 Clock tree, mean insertion (ps)  --               289.0            239.2
 Global route, SS setup (ps)      +10.5            -43.5            +3.4
@@ -106,10 +106,14 @@ Not checked
               error run: extraction found no routed net
 
   That run took 100 minutes, nearly all of it the workload simulation.
-* The drop check on the routed 3.6 um slice (``signoff run signoff/fxagg_slice.toml -j 3
-  --only lock,ir,grid,macros -D layout=build/fxagg_slice/final.def``) was still simulating the
-  workload when this record was written. Until it passes, the pending row for the slice's
-  drop stays.
-* The slice's views and abstract were not written again. The M6 pins are unchanged, but the
-  top must read the new M5 straps from a new abstract.
-* The full sign-off was not run on the new layout.
+* The slice's full sign-off on the routed 3.6 um slice (``signoff run signoff/fxagg_slice.toml
+  -j 4 --record``, at commit 67f8ff5) judged the drop::
+
+      fail drop/VDD: 0.547 % (at most 0.5), 3.83 mV at u_credit.u_bank0.u_ram (30.2, 173.328)
+      fail drop/VSS: 0.54314 % (at most 0.5), 3.8 mV at u_credit.u_bank0.u_ram (30.2, 172.944)
+
+  The estimate of 0.24% at the credit macros was low. The worst point is still on a credit
+  macro, under its own straps, so their pitch or width is the next step. The pending row stays
+  with the new figure.
+* The views of the routed slice were written again for the top (insertion 275.7 ps at SS,
+  171.1 ps at FF, spread 26 ps).
