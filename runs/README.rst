@@ -71,6 +71,16 @@ standard-cell area without macros.
      - 0
      - 13,774
      - slice_ir.rst
+   * - slice sign-off, new grid
+     - slice
+     - full sign-off at 67f8ff5, OPEN: ir listed (0.547% VDD, 0.543% VSS)
+     - +12.6
+     - 0
+     - +8.0
+     - --
+     - 0 judged
+     - 13,651
+     - slice_ir.rst
    * - top grid (DR8)
      - top
      - placement, static drop

@@ -115,5 +115,11 @@ Not checked
   The estimate of 0.24% at the credit macros was low. The worst point is still on a credit
   macro, under its own straps, so their pitch or width is the next step. The pending row stays
   with the new figure.
+* The rest of that sign-off passed: 26 checks, setup +12.6 ps at SS, hold +8.0 ps at FF, the
+  gate-level runs (22 of 22), DRC and LVS, 108.3 mW::
+
+      OPEN  ir           0 of 2 items passed, 9260 s
+      SIGNOFF OPEN fxagg_slice (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 * The views of the routed slice were written again for the top (insertion 275.7 ps at SS,
   171.1 ps at FF, spread 26 ps).
