@@ -213,7 +213,7 @@ standard-cell area without macros.
      - peak_power.rst
    * - IR budget at 1.25 times peak power
      - both
-     - top grid solved placed at 1,100 mW, slice's sign-off drop scaled, FAIL (3.30% VDD, 3.39% VSS against 3%)
+     - top grid solved placed at 1.25 times peak power, slice's sign-off drop scaled: FAIL (3.30%, 3.39%) with the old slice grid, PASS (2.11% VDD, 2.13% VSS against 3%) with the new one
      - --
      - --
      - --

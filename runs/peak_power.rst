@@ -114,9 +114,16 @@ VDD  1.432           1.871          3.303     1.571        missed
 VSS  1.461           1.930          3.391     2.358        missed
 ==== =============== ============== ========= ============ =========
 
-The slice's drop is the one signed off before the fix of its grid (1.50% and 1.54% against its
-0.5%). With the top's grid as it is, the budget holds once the slice's own drop at peak power
-is at most 1.25% (VDD) and 1.23% (VSS), which the slice's limit of 0.5% meets with room.
+The slice's drop there is the one signed off before the fix of its grid (1.50% and 1.54%
+against its 0.5%). With the top's grid as it is, the budget holds once the slice's own drop at
+peak power is at most 1.25% (VDD) and 1.23% (VSS).
+
+The same command on the slice's full sign-off of its new grid (commit 67f8ff5, 108.35 mW, drop
+0.547% and 0.543%) passes::
+
+    VDD: top grid 1.427% to u_slice6 + slice 0.684% (1.25 x 0.5470% at u_credit.u_bank0.u_ram) = 2.111%, top's own cells 1.569%, limit 3%: met
+    VSS: top grid 1.455% to u_slice2 + slice 0.679% (1.25 x 0.5431% at u_credit.u_bank0.u_ram) = 2.134%, top's own cells 2.355%, limit 3%: met
+    ir budget: PASS
 
 The script fails when an input is missing or can't be read. It was seen to stop with exit 2 on
 a grid log without its VSS line, on a report whose ``drop/VSS`` item had no figure, on a grid

@@ -52,7 +52,7 @@ other rows name their run record in [runs/](runs/README.rst) and the commit it w
 | middle-channel congestion (DR12) | fits | two beats: busiest cut 308 of 654 free tracks (47%) on the placed top; the routed top's global route within its tracks (522 edges over the 15% reserve), no detailed-route violation | runs/top_congestion_dr12.rst, 191229a; runs/top_route.rst, 99f4694 |
 | top static drop at workload power (DR8) | 1.9% of the supply | 1.62% VDD, 1.65% VSS at an estimated 1.23 W, on the first placement | runs/top_grid_dr8.rst |
 | peak power | recorded | 108.7 mW a slice, 10.4 mW for the top's own cells (placed), 880.3 mW for the block | runs/peak_power.rst |
-| static drop at 1.25 times peak power, both levels added | at most 3% | 3.30% VDD, 3.39% VSS with the slice's drop before its new grid | `make ir-budget`, runs/peak_power.rst |
+| static drop at 1.25 times peak power, both levels added | at most 3% | 2.11% VDD, 2.13% VSS (top grid on the placed top, slice's signed-off drop of its new grid); 3.30% and 3.39% before the new grid | `make ir-budget`, runs/peak_power.rst |
 | early sign-off (constraints and taps) | no failure | both levels | `make flow-ci`, a9f0fef |
 
 ## Status
@@ -83,8 +83,8 @@ Nothing is signed off. Open:
   13.6 ps.
 - The top's full sign-off has not run; a run of its layout and timing checks alone is recorded
   in runs/top_route.rst. The top's own static drop on the routed grid has not run.
-- The static drop budget at 1.25 times peak power missed 3% (3.30% and 3.39%) with the slice's
-  drop before its new grid; it is to be run again on the new slice's sign-off figures.
+- The static drop budget at 1.25 times peak power (2.11% and 2.13% against 3%) rests on the top's
+  grid solved on the placed top with its cells' power from placement, not on the routed top.
 - The testbench's 11 runs take over the 40 s aimed at on the shared machine.
 
 Every miss that the checks see stands in [signoff/pending](signoff/pending) with its figure.
