@@ -1,11 +1,23 @@
 # Setup repair before the tree swapped some port buffers for inverter pairs, which left 62
 # outputs and 39 inputs without a buffer of their own. Each switching port gets a buffer
-# beside its pin again, kept by dont_touch so that later repairs leave it in place.
+# beside its pin again, kept by dont_touch so that later repairs leave it in place. A port
+# whose buffer the placer took far from the pin gets one as well: idle and upd_release were
+# driven by buffers 190 um from their pins, and the slice's timing view then gave them 347 ps
+# of slew at the smallest load, over the top's limit of 320 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set near [expr {100 * $dbu}]
+
+# distance from a port's pin to a cell on its net
+proc pin_distance {bterm iterm} {
+  set box [$bterm getBBox]
+  lassign [[$iterm getInst] getLocation] x y
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -24,12 +36,16 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
     set driver [net_driver $net]
-    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [pin_distance $bterm $driver] <= $near} {
       continue
     }
   } elseif {[$bterm getIoType] eq "INPUT"} {
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]
+        && [pin_distance $bterm [lindex $loads 0]] <= $near} {
       continue
     }
   } else {
