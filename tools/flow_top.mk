@@ -99,9 +99,15 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
 TOP_ROUTE_CONFIG := $(CURDIR)/flow/top/route.mk
 SLICE_GDS ?= $(abspath $(BUILD))/fxagg_slice/final.gds
 TOP_ROUTE_CORES ?= 8
+# From the tree on, repair may spend area on setup: a routed run's repair stopped at a 13% miss
+# as out of reach, at 1% of the period for 1.1% of area (RSZ-9933), and left 450 ends missing;
+# at a price of 20 the same repair left 12 on the routed parasitics. The top's cells are a
+# small part of its area.
+TOP_AREA_PER_PERIOD ?= 20
 TOP_ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROUTE_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_VARIANT=base \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_ROUTE_CORES) \
+  TOP_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_BUILD))/synth.v SDC_FILE=$(abspath $(TOP_SDC)) \
   PRE_CTS_TCL=$(CURDIR)/tools/hooks/top_pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/tools/hooks/top_post_cts.tcl \
@@ -109,7 +115,7 @@ TOP_ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ADDITIONAL_GDS=$(SLICE_GDS)
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl tools/hooks/top_pre_cts.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib $(FXAGG_SLICE_VIEWS)/clock_slow.rpt,$(TOP_ROUTE_CORES))
+	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl tools/hooks/top_pre_cts.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib $(FXAGG_SLICE_VIEWS)/clock_slow.rpt,$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
@@ -132,17 +138,30 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(SLICE_GDS)
+# The last misses are repaired on the routed database in the fill step (top_eco.tcl, which
+# writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist and SPEF,
+# and the GDS merge streams them with the cells' and the slice's layouts.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/route.odb tools/hooks/top_eco.tcl flow/top/report_routed.tcl $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/top_eco.tcl \
+	  TOP_ROUTED_REPORT_TCL=$(CURDIR)/flow/top/report_routed.tcl do-6_1_fill do-6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.odb $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(SLICE_GDS)
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_ROUTE) do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # flat timing of both levels' final netlists with each slice copy's parasitics, every mode at
