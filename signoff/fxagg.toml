@@ -58,6 +58,18 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pin drives the core reset directly, for scan control"
 
+# Bits 63:41 of a fill are reserved and ignored (specification, section Fill). A transfer is
+# taken on NONSEQ or SEQ alike, and IDLE and BUSY alike, so htrans[1] alone decides (interface
+# manual, section AHB-Lite slave).
+[[allow]]
+what = "unread_input"
+names = ["fil_data[41]", "fil_data[42]", "fil_data[43]", "fil_data[44]", "fil_data[45]",
+         "fil_data[46]", "fil_data[47]", "fil_data[48]", "fil_data[49]", "fil_data[50]",
+         "fil_data[51]", "fil_data[52]", "fil_data[53]", "fil_data[54]", "fil_data[55]",
+         "fil_data[56]", "fil_data[57]", "fil_data[58]", "fil_data[59]", "fil_data[60]",
+         "fil_data[61]", "fil_data[62]", "fil_data[63]", "htrans[0]"]
+reason = "the fill's reserved bits, and the transfer type's low bit, which no transfer rule reads"
+
 # the sustained workload's steady window gives the peak-load activity
 [power]
 workload = "test=workload"
