@@ -366,7 +366,7 @@ outer         ``fil_*``, ``cfg_*``, ``bist_*``, ``mem_busy``, ``idle``, ``bk_*``
 Clocking
 ========
 
-``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers at double spacing on the next width that the layers' width tables allow above the minimum, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, because they allow no double width. At the minimum width a buffered trunk costs about 45 ps for each 100 um at the slow corner, so the far slices' pins would be clocked at about 570 ps. As built, the trunk runs down the west column and along the channel to the middle, a buffer every 250 um, and the pins are clocked at about 340 ps by the placement estimate.
+``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers at double spacing on the next width that the layers' width tables allow above the minimum, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, because they allow no double width. At the minimum width a buffered trunk costs about 45 ps for each 100 um at the slow corner, so the far slices' pins would be clocked at about 570 ps. A trunk of the wider rule, a buffer every 250 um, was clocked at about 340 ps by the placement estimate, but once routed its nets were extracted at about the minimum width's resistance and the pins arrived near 620 ps. As built, the trunk and H-tree run at the minimum width with double spacing, a BUFx16f every 100 um, down the west column and along the channel to the middle, and the slice pins are clocked at about 570 ps at the slow corner (run record Top clock tree, routing and GDS). With the slice's own 312 ps the insertion is about 970 ps, over the cap of 650 ps.
 
 The top's registers are clocked from taps delayed to match the slice's own insertion, 279.6 ps after the slice pin at the slow corner, so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, each clock gate stands at the centre of its registers, and each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion. The feeders to the taps take the same wide wires.
 
@@ -453,7 +453,7 @@ Each slice has two chains, which end on slice pins at the outer edge. In the RTL
 Power grid
 ==========
 
-VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, so each rail's bumps are 100 um apart along a row or column, about 64 per rail (an estimate). M9 and M8 carry power only. Every bump column and row has one wide strap per rail beside it, and each bump lands on its own rail's strap. Five more strap pairs run between neighbouring bump lines on M8 and M9, a pitch of 8.33 um per rail, because one pair per bump line dropped 10.8% against the top's share of 1.9% at an estimated 1.23 W (runs/top_grid_dr8.rst). M7 straps cross every slice and meet the slice's M6 power pins. In the slice the M5 straps run at a 2.7 um pitch over the macro columns and at 3.6 um over the spines, each credit macro has M5 straps of its own at 2.7 um, and the M6 straps run at a uniform 10.8 um pitch and form the slice's power pins. With straps 10.8 um apart over the spines the slice dropped 1.5% at the credit macros and 1.2% at the spine cells, against its share of 0.5%. At 2.7 um over the spines the global route overflowed three times as many gcell edges and the routed slice missed setup, so the spines keep 3.6 um (run record Slice static drop). The grid is tried against the bumps, with an estimated power, from the first floorplan on. The IR shares are derived under Sizes and margins.
+VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, so each rail's bumps are 100 um apart along a row or column, about 64 per rail (an estimate). M9 and M8 carry power only. Every bump column and row has one wide strap per rail beside it, and each bump lands on its own rail's strap. Five more strap pairs run between neighbouring bump lines on M8 and M9, a pitch of 8.33 um per rail, because one pair per bump line dropped 10.8% against the top's share of 1.9% at an estimated 1.23 W (runs/top_grid_dr8.rst). M7 straps cross every slice and meet the slice's M6 power pins. In the slice the M5 straps run at a 2.7 um pitch over the macro columns and at 3.6 um over the spines, each credit macro has M5 straps of its own at 2.7 um, 0.216 um wide, with a VDD strap over the macro's middle, and the M6 straps run at a uniform 10.8 um pitch and form the slice's power pins. With straps 10.8 um apart over the spines the slice dropped 1.5% at the credit macros and 1.2% at the spine cells, against its share of 0.5%. At 2.7 um over the spines the global route overflowed three times as many gcell edges and the routed slice missed setup, so the spines keep 3.6 um (run record Slice static drop). The grid is tried against the bumps, with an estimated power, from the first floorplan on. The IR shares are derived under Sizes and margins.
 
 Size
 ====

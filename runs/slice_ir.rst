@@ -123,3 +123,55 @@ Not checked
 
 * The views of the routed slice were written again for the top (insertion 275.7 ps at SS,
   171.1 ps at FF, spread 26 ps).
+
+Credit macros' straps (commit 7f58fa5)
+--------------------------------------
+
+The full sign-off at 67f8ff5 wrote the current of every grid segment. Around
+``u_credit.u_bank0.u_ram`` the check feeds the macro at the middle of its M4 rails
+(x = 30.2 um, the macro's centre line): the largest currents run along each M4 rail from there
+to the two nearest credit straps, 1.1 and 1.6 um away, and up their vias to M6 (0.91 and
+0.82 mA through the two busiest M5 to M6 vias, against 0.3 to 0.5 mA at the outer straps). The
+four credit macros dropped 3.72 to 3.83 mV; the worst cell dropped 2.78 mV (0.40%), so only the
+macros missed.
+
+The credit grid's straps are now 0.216 um wide (the next width of M5's width table, at its
+0.072 um spacing), six pairs at the 2.7 um pitch, placed so that a VDD strap runs over the
+macro's middle and its VSS strap 0.29 um beside it (``flow/slice/pdn.tcl``). The wider strap
+halves the strap's resistance and doubles the cuts of each via to M6. The slice was placed and
+routed again (``make slice-views FLOW_THREADS=4``, floorplan to views): routed setup +6.9 ps at SS
+and hold +7.8 ps at FF on the flow's extraction after the ECO, mean insertion 307.2 ps at SS and
+201.2 ps at FF. Its full sign-off was started and then lost: the disk filled during the run, and
+the power and gatesim checks failed to compile their simulations. It was not run again on this
+layout, since the port buffers below changed the slice.
+
+Port buffers (commit 8a4e015)
+-----------------------------
+
+The routed top's repair found the slice's ``idle`` and ``upd_release`` pins at 426 to 435 ps of
+slew at every slice copy, against 320 ps, with their nets at the top only 3.7 and 5.6 um long.
+The slice's timing view gave those outputs 347 and 345 ps of transition at its smallest load:
+their port buffers (``output1747`` and ``output1751``, BUFx3) stood 190 and 177 um from the pins,
+and the wire between did the rest. No other output exceeded 173 ps.
+
+``flow/slice/port_buffers.tcl`` now also gives a port a buffer beside its pin when the port's
+own buffer stands more than 100 um from the pin. A first trial at 20 um added 349 buffers; its
+routed scan enable tree then missed the slew limit at 13 SE pins (worst 333 ps against 320) and
+the ECO stage stopped there, as it is written to. At 100 um, 91 buffers were added, and the
+slice routed with:
+
+================================ ================
+Figure                           8a4e015
+================================ ================
+Routed, SS setup (ps)            +8.7
+Routed, FF hold (ps)             +9.1
+Clock insertion SS / FF (ps)     311.8 / 204.7, spread 40.1
+Worst output transition in the   80 ps (``bk_data[142]``)
+slow view, smallest load
+SLVT share, routed               23.7% of 97,291 cells
+Standard-cell area (um2)         13,890 with taps
+================================ ================
+
+The routed slack is the flow's, on its own extraction, after the ECO. The final netlist is
+proved equal to the RTL (``make eqcheck-slice`` on the final database) and passes the reset,
+scan shift and BIST gate-level runs (``make gatesim-*-slice`` on ``final.v``).

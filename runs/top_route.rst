@@ -195,6 +195,91 @@ since. The sign-off's slack is therefore worse than the flat timing's (setup -21
 to be read again on a routed top with the names fixed. ``crossings``, ``routing``, ``clocks``,
 ``sdc``, ``constrained`` and ``exceptions`` had not ended.
 
+Repair on the routed database
+-----------------------------
+
+The top's flow now ends with an ECO stage (``make top-eco``): the routed top is extracted and
+timed at both corners with the port budgets counted from the built tree
+(``flow/top/report_routed.tcl``), and where setup or hold is within its margin or a limit is
+broken, the router's repair on extracted parasitics runs and keeps only the rounds that pay
+(``tools/hooks/top_eco.tcl``). Five runs from synthesis to GDS followed, each in a scratch build
+folder (``make top-final TOP_BUILD=<scratch>``, 4 threads to placement, 6 after), after the clock
+nets were named apart from their buffers (aad87ac):
+
+====== ===================================================== =========================
+Run    What changed                                          slice
+====== ===================================================== =========================
+C      the ECO stage, on run A/B's flow                      67f8ff5 layout
+D      the slice's credit straps                             7f58fa5
+E      port buffers for ``scan_en`` and ``test_mode``;       7f58fa5
+       ECO hold margin 3 ps
+F      price of area for setup 20 from the tree on;          7f58fa5
+       hold repair after the tree up to 30% buffers
+G      the slice's far port buffers (commit c9ea680)         8a4e015
+====== ===================================================== =========================
+
+================================= ============ ============= ============= ============ ============
+Figure                            C            D             E             F            G
+================================= ============ ============= ============= ============ ============
+tree's repair: setup SS (ps)      -103.6       -84.3         -84.4         -78.7        -53.6
+tree's repair: hold SS / FF (ps)  +16.4 / +3.3 -61.8 / -56.7 -61.8 / -56.7 +23.3 / +6.3 +22.8 / +1.8
+hold buffers of the tree's repair 11,205       13,378        13,383        16,663       15,894
+routed: setup SS (ps)             -108.0       -116.9        -118.1        -159.0       -103.0
+routed: setup TNS SS (ps)         -15,892      -13,033       -13,841       -15,832      -2,307
+routed: hold SS / FF (ps)         +5.3 / -5.1  -55.0 / -56.6 -51.2 / -55.8 +5.8 / +5.6  -13.2 / -0.5
+after the ECO: setup SS (ps)      -108.0       -113.3        -188.4        not ended    -103.6
+after the ECO: setup TNS SS (ps)  -15,892      -11,154       -14,675       not ended    -2,373
+after the ECO: hold SS / FF (ps)  +5.3 / +4.6  +10.2 / +0.6  +10.5 / +3.1  not ended    +3.3 / +2.9
+pins past a limit after the ECO   20           37            32            35 before    2
+================================= ============ ============= ============= ============ ============
+
+Run F's ECO stopped when the disk filled. The repair's rounds fixed most limits and hold, but a
+round that fixed the limits lost 40 to 120 ps of setup once routed and was undone, so in run G
+two pins (one net, ``rebuffer956``) stay over the slew limit. Detailed routing ended with no
+violation in every run that finished.
+
+What the routed paths show (run C, read with the flow's extraction):
+
+* The worst setup path, ``u_broadcast.trunk_data[117]`` to ``u_broadcast.branch_high[525]``
+  (-108.0 ps), runs from the trunk register at the channel's west end to the fourth column's
+  branch register through seven buffers of about 650 ps. Its clock paths part after
+  ``clk_feed_channel_0_5``: the launch goes through 27 padding buffers to the first channel tap
+  and the capture on through three more feeder stages and 9 padding buffers, and the 5% on-chip
+  variation on these two branches of about 660 and 560 ps costs about 60 ps, of which the
+  reconvergence credit returns 29.8 ps.
+* The second kind, ``u_slice4/bk_valid`` into the clock gate of the south chain's first offer
+  buffer (-96.6 ps), leaves the slice 572 ps after its clock pin and meets a gate that is clocked
+  at its tap, about 140 ps before the registers behind it.
+* The repair of run C on the routed parasitics, tried outside the flow, sized 15 cells and
+  stopped at a 13% miss as out of reach, at its default price of area (RSZ-9933); at a price of
+  20 it added 2,158 buffers and left 12 ends missing (TNS -306 ps) but the same worst end. That
+  price is in the flow from run F on.
+* The routed registers' taps sat within 850 to 917 ps at SS (slice pins 589 ps): the balance
+  holds on the extraction to about 35 ps between taps.
+
+Flat timing of run G
+--------------------
+
+``make top-flat TOP_BUILD=<run G>`` on both levels' final netlists with each slice copy's SPEF:
+
+====== ========== ========== ========== ========== =============== ===============
+Mode   setup SS   hold SS    setup FF   hold FF    insertion SS/FF across slices
+====== ========== ========== ========== ========== =============== ===============
+func   -103.6     -13.5      +125.2     -40.7      971.7 / 631.0   5.3 / 4.3
+shift  +4,215.1   -13.5      +4,943.4   -40.7      same            same
+bist   -103.6     -13.5      +125.2     -40.7      same            same
+====== ========== ========== ========== ========== =============== ===============
+
+All figures in ps. The flat hold misses are all output ports (``fil_ready`` -40.7 ps,
+``bk0_data[219]``, ``bk1_valid``, ``bk1_data[0]``, ``bk0_valid``, ``lad_ready``, ``bk0_data[0]``,
+``bk1_data[177]`` at FF): the flat session counts the port budgets from the mean arrival of all
+registers, the slices' included, which is later than the top's own registers' mean that the
+flow times against. The final netlists of run G are proved equal to the RTL at both levels
+(``make eqcheck-top`` and ``eqcheck-slice`` on the final databases), and pass the four-state
+reset, the scan shift through all 20 chains (125,314 flops) and the BIST run at gate level.
+SLVT is 0% of the top's 73,990 cells, and the widest channel 12.0 um. The picture of the routed
+top (``doc/images/top_route.png``) is run G's.
+
 Not run
 -------
 
