@@ -67,7 +67,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - About 870 um of wire from the clock pin to a slice pin cost 300 to 420 ps, and a 250 um slice tree to about 8,000 sinks 250 to 300 ps. A 400/200 split missed the 650 ps cap, and the top's boundary registers sat 200 ps early.
      - LVT buffers on double-width M6 and M7 for trunk and H-tree, a split of 350 ps in the top and 280 ps in the slice, and boundary registers clocked from taps matched to the slice's insertion.
      - runs/top_route.rst (the top's own trunk, H-tree and region taps, ``flow/top/clock_tree.tcl`` and ``flow/top/clock_balance.tcl``), then the measurement on the flat clock network at both corners (``flow/flat_timing.tcl``)
-     - open: the own tree is built and balanced; by placement estimate at SS the slices' pins are clocked at 339 ps and the registers' taps at 616 to 642 ps, against 350 and 650, with under 2 ps across slices. Double width is not on the width table of M6 and M7, so the trunk takes 0.16 um. The flat measurement waits for the routed top
+     - open: on the flat extracted clock network of routed run G (``make top-flat``, commit c9ea680, slice at 8a4e015, runs/top_route.rst) the insertion is 971.7 ps at SS and 631.0 ps at FF against 650, and the skew across slices 5.3 and 4.3 ps against 120. Double width is not on the width table of M6 and M7; a trunk of the 0.16 um rule was extracted at about the minimum width's resistance (run A), so the trunk runs at the minimum width with double spacing, a BUFx16f every 100 um, at about 45 ps for each 100 um. The slices' pins arrive at about 570 ps and the slice adds 312 ps; the cap needs a faster trunk or a clock entry nearer the middle of the die
    * - DR10
      - minor
      - The plan called the slices lockstep, but ``bk1_ready`` low holds the south row while the north row runs on.
