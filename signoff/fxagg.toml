@@ -58,6 +58,36 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pin drives the core reset directly, for scan control"
 
+# Between hclk and clk the bridge uses a four-phase request and acknowledge, each level through a
+# two-flop synchronizer, and the status bits read in the hclk domain pass their own; address,
+# write data and read data stay stable while the request or acknowledge is up (specification,
+# section Crossings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_config.ack", "u_config.ack_busy", "u_config.core_status"]
+reason = "the request and acknowledge levels and the status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_write", "u_bridge.req_wdata", "u_bridge.req_kind", "u_bridge.req_index"]
+to = ["u_config.write", "u_config.wdata", "u_config.kind", "u_config.index"]
+reason = "the request's fields, held while the request is up and taken on its synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ack_err", "u_config.ack_rdata"]
+to = ["u_bridge.hrdata", "u_bridge.hreadyout", "u_bridge.hresp", "u_bridge.state"]
+reason = "the acknowledge's response and read data, held while the acknowledge is up and taken on its synchronized level"
+
+# The scan inputs reach the slices' chains, whose scan flops take them only while scan_en is high,
+# in the shift mode; in func and bist scan_en is held at 0.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan chain inputs, read only in the shift mode"
+
 # Bits 63:41 of a fill are reserved and ignored (specification, section Fill). A transfer is
 # taken on NONSEQ or SEQ alike, and IDLE and BUSY alike, so htrans[1] alone decides (interface
 # manual, section AHB-Lite slave).
