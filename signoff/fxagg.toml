@@ -46,17 +46,22 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# In test mode the reset pin drives the core reset directly, for scan control, through a
+# multiplexer ahead of u_reset.middle. In func and bist test_mode is held at 0, but synthesis
+# merged that multiplexer into a complex gate, and the search still finds the pin at
+# u_reset.middle there. Shift mode is not searched.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset.middle"]
+modes = ["func", "bist", "shift"]
+reason = "the test-mode bypass of the reset synchronizer, off while test_mode is 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "core reset from outside, asserted at any time; both edges pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pin drives the core reset directly, for scan control"
 
 # Between hclk and clk the bridge uses a four-phase request and acknowledge, each level through a
 # two-flop synchronizer, and the status bits read in the hclk domain pass their own; address,
