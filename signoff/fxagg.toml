@@ -105,9 +105,10 @@ names = ["fil_data[41]", "fil_data[42]", "fil_data[43]", "fil_data[44]", "fil_da
          "fil_data[61]", "fil_data[62]", "fil_data[63]", "htrans[0]"]
 reason = "the fill's reserved bits, and the transfer type's low bit, which no transfer rule reads"
 
-# the sustained workload's steady window gives the peak-load activity
+# the sustained workload's steady window gives the peak-load activity, with hclk kept at the
+# specification's 2 ns throughout (sign-off takes no clock faster than the SDC's)
 [power]
-workload = "test=workload"
+workload = "test=workload +spec_hclk"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
 

@@ -570,12 +570,15 @@ module fxagg_tb;
 
   // Bulk credit set-up with the ladder and fill ports idle runs hclk at 1 ns. The bridge's
   // handshake counts edges and holds while clk is at least as fast as hclk, and every other
-  // access runs at the specified 2 ns.
+  // access runs at the specified 2 ns. +spec_hclk keeps every access at 2 ns, for a run whose
+  // activity must come from clocks no faster than the specification's (the power workload).
+  bit spec_hclk = 1'b0;
+
   task automatic bulk_fabric(bit on);
     ahb_wait_all();
     if (on && (ladder_stream || fill_interval != 0 || lad_valid || fil_valid))
       fail("bench: bulk AHB set-up with traffic running");
-    hclk_half_ns = on ? 0.5 : 1.0;
+    hclk_half_ns = (on && !spec_hclk) ? 0.5 : 1.0;
   endtask
 
   function automatic int region_of(bit [15:0] addr);
@@ -2440,6 +2443,7 @@ module fxagg_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_ahb = $test$plusargs("trace_ahb");
+    spec_hclk = $test$plusargs("spec_hclk");
     rng = new(seed);
     stall_rng = new(seed + 1000);
     noise_rng = new(seed + 2000);
