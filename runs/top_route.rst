@@ -280,8 +280,76 @@ reset, the scan shift through all 20 chains (125,314 flops) and the BIST run at 
 SLVT is 0% of the top's 73,990 cells, and the widest channel 12.0 um. The picture of the routed
 top (``doc/images/top_route.png``) is run G's.
 
+Full sign-off of run G
+----------------------
+
+``signoff run signoff/fxagg.toml -j 6 --record`` ran on run G's layout from a worktree frozen at
+commit 4dcf2e1, with the slice's layout, views and GDS of 8a4e015, beside the slice's own full
+sign-off and a CI run. After about 8,960 s the machine ran out of memory and killed it, with the
+slice's sign-off and the CI run; it wrote no report.json and recorded no figures. The checks that
+had ended by then:
+
+::
+
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 100 s
+    PASS  design       14 of 14 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 218 s
+    PASS  rtl          6 of 6 items passed, 257 s
+    PASS  bench        15 of 15 items passed, 259 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    PASS  gatesim      22 of 22 items passed, 1189 s
+    PASS  mutants      2 of 2 items passed, 2306 s
+    FAIL  lvs          6 of 7 items passed, 3683 s
+            fail wells: 5200 n-wells reach no tap (fill every row): 866.082,332.19 um, 649.458,332.19 um, 762.591,332.19 um, 545.967,332.19 um, 814.296,429.93 um and 5195 more
+    FAIL  crossings    2 of 6 items passed, 3763 s
+            fail unlisted/func: 140 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_slice7.scan_in[1] (clk), u_bridge.req (hclk) to u_config.u_req_sync.meta (clk), ...
+    PASS  grid         7 of 7 items passed, 4816 s
+    PASS  macros       7 of 7 items passed, 5516 s
+    PASS  placement    4 of 4 items passed, 6279 s
+    PASS  parasitics   3 of 3 items passed, 7704 s
+    FAIL  electrical   10 of 19 items passed, 7705 s
+            fail slew/func/SS: 24 pins over; worst rebuffer8053/A 0.4559 ns (at most 0.32), rebuffer956/A 0.4321 ns (at most 0.32)
+            (the same in shift and bist; 16 pins at TT and FF, worst rebuffer956/A 0.4085 and 0.3976 ns)
+    FAIL  slack        48 of 54 items passed, 7711 s
+            fail setup/func/SS: -0.13314 ns (at least 0), cfg_rdata[101]$_DFF_P_/QN to u_config.row_rdata[5]$_DFF_P_/D; 96 of 35645 endpoints miss, by 3.004 ns in all
+            fail hold/func/FF: -0.016561 ns (at least 0), bk0_ready to u_egress.u_bk0.in_ready$_DFF_P_/D; 56 of 35636 endpoints miss, by 0.2172 ns in all
+            fail hold/shift/TT: -0.047118 ns (at least 0), scan_in[8] to u_slice4/scan_in[0]; 2 of 35657 endpoints miss
+            fail hold/shift/FF: -0.076191 ns (at least 0), scan_in[8] to u_slice4/scan_in[0]; 59 of 35657 endpoints miss, by 0.3613 ns in all
+            (bist as func)
+    PASS  corners      14 of 14 items passed, 7711 s
+    FAIL  power        3 of 4 items passed, 8961 s
+            fail period/hclk: the workload test=workload runs hclk at 1 ns, and the mode func signs it off at 2 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 8961 s
+            error run: the workload's power is not known (period/hclk: ...)
+
+Not ended: routing, drc, clocks, sdc, constrained, exceptions and levels. What followed from it:
+
+* Crossings: the bridge's request and acknowledge, the fields they qualify and the scan inputs
+  had no ``[[crossing]]`` entry; they now have the entries that the specification's section
+  Crossings gives (e04971c). A run of the check alone on the same layout then found the reset's
+  test-mode multiplexer ahead of ``u_reset.middle``, which synthesis merged into an OA222 gate,
+  as a path from ``rst_n`` in func and bist, and the shift-only entry for that bypass matched
+  nothing, since shift is not searched; the bypass is listed in every mode since. The check alone
+  (``--only crossings``) at e888a38 passes 10 of 10 items.
+* Power: the workload run sets up its credit entries with hclk at 1 ns, faster than the 2 ns
+  that func signs off. The bench takes ``+spec_hclk`` now, which keeps hclk at 2 ns throughout,
+  and ``[power]`` passes it (f8da973); the workload passes so at the same update interval (131).
+  Power and the drop have not run again.
+* The slack misses are the same kinds that the flow's extraction shows: a configuration read of
+  a far slice's ``cfg_rdata`` register into ``u_config.row_rdata`` (-133.1 ps), hold at the book
+  ports' ready inputs (-16.6 ps at FF), and the scan inputs into the slices' chains in shift
+  (-76.2 ps at FF). The slew misses are on the top's repeater nets (worst ``rebuffer8053`` and
+  ``rebuffer956``); the flow's own extraction saw 2 of the 24 pins (``rebuffer956``'s net),
+  whose repair the ECO undid for setup.
+* Wells: the five n-wells that the check names lie inside slice outlines (slice rows, in the
+  slices' own coordinates on the 0.27 um row grid), where the slice's own sign-off passes its
+  wells item; the other 5,195 were not listed, so whether the check looks for taps inside a
+  block's GDS is not settled here.
+
 Not run
 -------
 
-The repair of the routed top, its full sign-off (function, gatesim, power and drop, DRC and LVS
-of the merged GDS included), and the top's own static drop on the routed grid.
+A full sign-off of the top that ends (the one above was killed), and so the top's power and
+static drop on the routed grid, DRC of the merged GDS, and the clocks, sdc, constrained,
+exceptions and levels checks.
