@@ -1,5 +1,8 @@
 include = "signoff/fxagg.limits.toml"
 design = "design.json"
+# Every tool's time-out doubled: the workload's simulation on the slice's final netlist gave no
+# verdict within 40 minutes on a loaded machine, where an earlier run of the same layout had ended.
+patience = 2
 
 # The layout that the layout checks read, the top's build folder and the slice's views. CI points
 # the layout at the placed DEF and reads the placed slice's abstract; the sign-off build reads

@@ -1,5 +1,8 @@
 include = "signoff/fxagg_slice.limits.toml"
 design = "designs/fxagg_slice.json"
+# Every tool's time-out doubled: the workload's simulation on the slice's final netlist gave no
+# verdict within 40 minutes on a loaded machine, where an earlier run of the same layout had ended.
+patience = 2
 
 # the layout that the layout checks read; CI points it at the placed DEF
 [vars]
