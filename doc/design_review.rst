@@ -61,7 +61,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - With checkerboard bumps each rail's bumps are 100 um apart. On the thin M9 and M8 of ASAP7 the top's drop was estimated at 1.7% to 2.8% from the macros alone, against a share of 1.4%. Straps under a bump column would have carried both rails.
      - The 2.4% at workload power is shared as 0.5% in the slice and 1.9% in the top. One wide strap per rail runs beside each bump column and row. The grid is tried against the bumps from the first floorplan on.
      - runs/top_grid_dr8.rst (bumps as sources, estimated power at the first placement), then the sign-off IR check at both levels
-     - open: the planned straps dropped 10.8% at an estimated 1.23 W; six strap pairs per bump pitch give 1.62% (VDD) and 1.65% (VSS) against 1.9% (runs/top_grid_dr8.rst). At 1.25 times the measured peak power (880 mW, runs/peak_power.rst) the top grid drops 1.43% (VDD) and 1.46% (VSS) to the slices' pins; added to the slice's own drop at 1.25 times (0.68% on each rail, from its full sign-off on the new grid, runs/slice_ir.rst) that is 2.11% and 2.13% against 3% (``make ir-budget``); the slice's own 0.55% still misses its 0.5%, and the top's sign-off IR needs the routed top
+     - open: the planned straps dropped 10.8% at an estimated 1.23 W; six strap pairs per bump pitch give 1.62% (VDD) and 1.65% (VSS) against 1.9% (runs/top_grid_dr8.rst). At 1.25 times the measured peak power (880 mW, runs/peak_power.rst) the top grid drops 1.43% (VDD) and 1.46% (VSS) to the slices' pins; added to the slice's own drop at 1.25 times (0.68% on each rail, from its full sign-off on the new grid, runs/slice_ir.rst) that is 2.11% and 2.13% against 3% (``make ir-budget``). With straps of their own 0.216 um wide over the credit macros the slice's drop passes in its full sign-off at 8a4e015: 0.42% (VDD) and 0.44% (VSS) against 0.5%, worst at spine cells (runs/slice_ir.rst). The top's drop on the routed grid has not been judged: its sign-off run had no workload power, then was killed (runs/top_route.rst)
    * - DR9
      - serious
      - About 870 um of wire from the clock pin to a slice pin cost 300 to 420 ps, and a 250 um slice tree to about 8,000 sinks 250 to 300 ps. A 400/200 split missed the 650 ps cap, and the top's boundary registers sat 200 ps early.

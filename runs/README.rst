@@ -81,6 +81,36 @@ standard-cell area without macros.
      - 0 judged
      - 13,651
      - slice_ir.rst
+   * - slice credit straps
+     - slice
+     - routed, ECO, views (7f58fa5); its sign-off lost to a full disk
+     - +6.9
+     - 0
+     - +7.8
+     - --
+     - 0
+     - --
+     - slice_ir.rst
+   * - slice far port buffers
+     - slice
+     - routed, ECO, views (8a4e015); sign-off below
+     - +8.7
+     - 0
+     - +9.1
+     - --
+     - 0
+     - 13,890
+     - slice_ir.rst
+   * - slice sign-off, 8a4e015
+     - slice
+     - full sign-off at 8a4e015 killed out of memory, every check that ended passed but ir on a stale pending row; run again at 6d7465f: power and ir timed out, the rest that ended passed
+     - +8.7 (flow)
+     - 0
+     - +9.1 (flow)
+     - --
+     - 0 judged (drc passed)
+     - 13,890
+     - slice_ir.rst
    * - top grid (DR8)
      - top
      - placement, static drop
@@ -190,6 +220,36 @@ standard-cell area without macros.
      - 522 over the reserve, all with free tracks
      - 0
      - --
+     - top_route.rst
+   * - top routed, runs C to F
+     - top
+     - routed with the ECO stage, GDS (flows of aad87ac to c9ea680 under trial)
+     - -108.0 to -188.4
+     - -11,154 to -15,892
+     - +0.6 to +4.6
+     - --
+     - 0
+     - --
+     - top_route.rst
+   * - top routed, run G
+     - top
+     - routed, ECO, GDS, flat timing (c9ea680, slice 8a4e015)
+     - -103.6 (flow), -103.6 (flat)
+     - -2,373
+     - +2.9 (flow), -40.7 (flat, output ports)
+     - --
+     - 0
+     - 11,801
+     - top_route.rst
+   * - top sign-off, run G
+     - top
+     - full sign-off at 4dcf2e1, killed out of memory after 8,960 s; lvs, crossings, electrical, slack and power failed, ir had no power
+     - -133.1
+     - -3,004
+     - -16.6
+     - --
+     - not ended
+     - 11,801
      - top_route.rst
    * - top routed trial
      - top

@@ -175,3 +175,36 @@ Standard-cell area (um2)         13,890 with taps
 The routed slack is the flow's, on its own extraction, after the ECO. The final netlist is
 proved equal to the RTL (``make eqcheck-slice`` on the final database) and passes the reset,
 scan shift and BIST gate-level runs (``make gatesim-*-slice`` on ``final.v``).
+
+Full sign-off at 8a4e015
+------------------------
+
+``make slice-signoff SLICE_SIGNOFF_FLAGS=--record`` (4 jobs) ran on this layout from a worktree
+at 8a4e015, beside the top's sign-off and a CI run. Every check that ended passed, the drop
+included, but ``ir`` failed on the pending row that the list still held for the drop::
+
+    FAIL  ir           2 of 3 items passed, 10114 s
+            fail pending/*: nothing fails under the pending row fxagg_slice:ir: remove the row
+
+The drop items passed at 0.42% on VDD and 0.44% on VSS (2.97 and 3.10 mV, worst at spine cells;
+the credit macros 1.68 mV, down from 3.83 mV), as the solver's logs and voltage tables of that run
+give them. The machine then ran out of memory and killed the run before mutants, the timing-constraint
+checks (clocks, sdc, constrained, exceptions) and its report had ended. The row was taken out
+(6d7465f) and the full sign-off was started again on the same layout, on 8 jobs, from a worktree
+at that commit (``signoff run signoff/fxagg_slice.toml -j 8 --record``):
+
+::
+
+    PASS  size, design, placement, structure, bench, grid, coverage, crossings, equiv, lvs,
+          rtl, electrical, parasitics, slack, corners, macros, routing, gatesim (22 of 22),
+          drc (3 of 3), mutants (2 of 2), in 6,087 s on 8 jobs
+    ERROR power        0 of 1 items passed, 5875 s
+            error run: the workload test=workload fails on the final netlist: no verdict after 40 minutes
+    ERROR ir           0 of 1 items passed, 5875 s
+
+At the time of this record clocks, sdc, constrained and exceptions had not ended; the run is
+stopped with the session and leaves no report. The workload's simulation on the final netlist,
+which ended in time in the first run, gave no verdict within its 40 minutes here, with eight
+jobs sharing the machine. Both configurations now set ``patience = 2``, which doubles every
+tool's time-out.
+

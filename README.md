@@ -12,48 +12,51 @@ levels: the slice `fxagg_slice` (12 SRAM macros), hardened once and placed eight
 
 ![routed slice](doc/images/slice_route.png)
 
-The routed slice (208.656 x 199.8 um) at commit 67f8ff5: four ladder-bank columns with their
-pins facing two spines, the credit macros at each spine's outer (north) end, under the denser
-spine straps of its new grid. The placed top, with the normalizer's fence in the west column, is
-in [doc/images/top_place.png](doc/images/top_place.png), the routed top in
-[doc/images/top_route.png](doc/images/top_route.png).
+The routed slice (208.656 x 199.8 um) at commit 8a4e015: four ladder-bank columns with their
+pins facing two spines, the credit macros at each spine's outer (north) end under straps of their
+own. The placed top, with the normalizer's fence in the west column, is in
+[doc/images/top_place.png](doc/images/top_place.png), and the routed top (run G, commit c9ea680,
+with the slice of 8a4e015) in [doc/images/top_route.png](doc/images/top_route.png).
 
 ## Targets and measured results
 
-Function and placement rows come from `make ci` on a clean checkout of commit a9f0fef; the
-other rows name their run record in [runs/](runs/README.rst) and the commit it was run at.
+Function and placement rows come from `make ci` on a clean checkout of commit 2b36e7e; the
+other rows name their run record in [runs/](runs/README.rst) and the commit it was run at. The
+commits after 2b36e7e change the sign-off configuration, the pending list, a bench option
+that only the top's power run sets (`+spec_hclk`) and the documents.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update interval, sustained workload | at most 136 cycles | 131 | bench `test=workload`, both levels, a9f0fef |
-| first book after a ladder update | at most 32 cycles | 31 | bench `test=latency`, a9f0fef |
-| fill visible to credit reads | at most 6 cycles | 5 | bench `test=latency`, a9f0fef |
-| testbench, 11 runs | all pass | 11 of 11 at both levels | `make bench`, a9f0fef |
-| testbench time, all runs | under 40 s | 51 s at each level, machine shared | `make bench`, a9f0fef |
-| mutants caught, all modules | at least 26 of 30 | 26 of 30 at each level | `make mutants`, a9f0fef |
-| mutants caught, control logic | at least 14 of 20 | 18 of 20 at each level | `make mutants`, a9f0fef |
-| RTL lines and branches covered | at least 90% each | 99.1% and 98.0% (top), 99.1% and 98.4% (slice), no exclusion | `make coverage`, a9f0fef |
+| update interval, sustained workload | at most 136 cycles | 131 | bench `test=workload`, both levels, 2b36e7e |
+| first book after a ladder update | at most 32 cycles | 31 | bench `test=latency`, 2b36e7e |
+| fill visible to credit reads | at most 6 cycles | 5 | bench `test=latency`, 2b36e7e |
+| testbench, 11 runs | all pass | 11 of 11 at both levels | `make bench`, 2b36e7e |
+| testbench time, all runs | under 40 s | 50 s (slice) and 49 s (top), machine shared | `make bench`, 2b36e7e |
+| mutants caught, all modules | at least 26 of 30 | 26 of 30 at each level | `make mutants`, 2b36e7e |
+| mutants caught, control logic | at least 14 of 20 | 18 of 20 at each level | `make mutants`, 2b36e7e |
+| RTL lines and branches covered | at least 90% each | 99.1% and 98.0% (top), 99.1% and 98.4% (slice), no exclusion | `make coverage`, 2b36e7e |
 | Murphi models of the credit buffer | no error, every entry retires | 12,529,030 and 6,265,878 states, no error | `make model`, a655b54 |
-| equivalence, synthesized and placed netlists | proved at both levels | equivalent, all four proofs | `make eqcheck`, a9f0fef |
-| four-state reset, scan shift, BIST on the netlists | all pass | all pass at both levels; all 20 chains of the top shift | `make gatesim`, a9f0fef |
+| equivalence to the RTL | proved at both levels | equivalent: synthesized and placed netlists of both levels (2b36e7e), and the final netlists of run G and of the slice at 8a4e015 | `make eqcheck`; runs/top_route.rst |
+| four-state reset, scan shift, BIST on the netlists | all pass | all pass at both levels, on the placed netlists (2b36e7e) and the final ones (run G, slice 8a4e015); all 20 chains of the top shift | `make gatesim`; runs/top_route.rst |
 | slice cells at synthesis | planned 72,000, at most 108,000 | 78,995 (W = 4) | runs/slice_size.rst |
-| slice setup slack at placement (SS, 5% OCV, 25 ps) | no worse than about -42 ps | +30.6 ps | `make ci`, a9f0fef |
-| slice routed: setup SS, hold FF (flow extraction) | met | +5.8 ps, +8.1 ps, no router marker | runs/slice_ir.rst, 78dfeb0 |
-| slice static drop | at most 0.5% | 0.547% VDD, 0.543% VSS in the full sign-off at 67f8ff5 (1.50% and 1.54% before the new grid) | runs/slice_ir.rst |
-| slice clock insertion (SS / FF) | 280 ps of the 650 ps | 279.6 / 176.0 ps, spread 27 ps (before the new grid) | runs/slice_route.rst |
-| slice utilization | 63% | 62.9% placed | `make ci`, a9f0fef |
-| SLVT share | at most 25% of cells | slice 18.6% placed (a9f0fef), 24.0% routed (runs/slice_route.rst); top 0% | `flow/check_layout.py` |
-| channels between slices | at most 12 um | 12.0 um | `make ci` (top-layout), a9f0fef |
-| slice full sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (setup +12.6 ps SS, hold +8.0 ps FF, gatesim 22 of 22, DRC and LVS clean, 108.3 mW); the static drop is open and listed | runs/slice_ir.rst, 67f8ff5 |
-| top setup slack at placement | no worse than about -42 ps | +16.0 ps, TNS 0 (+63.9 ps at 56012a4) | `make ci`, a9f0fef; runs/top_place.rst |
-| top scan chains | 20 chains, never mixing clocks | 20 chains, every flop on one, all shift through | `make gatesim-scan`, a9f0fef |
-| top clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 960.8 ps and 13.6 ps at SS, 598.0 ps and 12.0 ps at FF, on the flat extracted network (own trunk, H-tree and region taps) | `make top-flat`, runs/top_route.rst run B, 99f4694 |
-| top routed: detailed route, flat timing | no violation; setup and hold met | 0 violations, GDS merged; flat setup -125.1 ps SS, hold -28.6 ps SS and -34.9 ps FF | `make top-flat`, runs/top_route.rst run B, 99f4694 |
-| middle-channel congestion (DR12) | fits | two beats: busiest cut 308 of 654 free tracks (47%) on the placed top; the routed top's global route within its tracks (522 edges over the 15% reserve), no detailed-route violation | runs/top_congestion_dr12.rst, 191229a; runs/top_route.rst, 99f4694 |
+| slice setup slack at placement (SS, 5% OCV, 25 ps) | no worse than about -42 ps | +28.1 ps | `make ci`, 2b36e7e |
+| slice routed: setup SS, hold FF (flow extraction) | met | +8.7 ps, +9.1 ps, no router marker | runs/slice_ir.rst, 8a4e015 |
+| slice static drop | at most 0.5% | 0.42% VDD, 0.44% VSS (2.97 and 3.10 mV, at spine cells; the credit macros 1.68 mV) in the full sign-off at 8a4e015, whose drop items passed; 0.547% and 0.543% at 67f8ff5 before the credit straps | runs/slice_ir.rst |
+| slice clock insertion (SS / FF) | 280 ps of the 650 ps | 311.8 / 204.7 ps, spread 40 ps | runs/slice_ir.rst, 8a4e015 |
+| slice utilization | 63% | 62.9% placed | `make ci`, 2b36e7e |
+| SLVT share | at most 25% of cells | slice 18.6% placed (2b36e7e), 23.7% routed (8a4e015); top 0% (run G) | `flow/check_layout.py` |
+| channels between slices | at most 12 um | 12.0 um | `make ci`, 2b36e7e; run G |
+| slice full sign-off | SIGNOFF PASS | not yet: the run at 8a4e015 passed every check that ended, the drop included, failed ir only on a stale pending row for the drop, and was killed out of memory; the run again at 6d7465f passed every check that had ended but power and ir, whose workload simulation on the final netlist gave no verdict within its 40 minutes (it had ended in time in the first run) | runs/slice_ir.rst |
+| top setup slack at placement | no worse than about -42 ps | -253.9 ps in CI (listed in signoff/pending); +30.3 ps in run G's placement on the routed slice's views | `make ci`, 2b36e7e; runs/top_route.rst |
+| top scan chains | 20 chains, never mixing clocks | 20 chains, every flop on one, all shift through | `make gatesim-scan`, 2b36e7e and run G |
+| top clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 971.7 ps and 5.3 ps at SS, 631.0 ps and 4.3 ps at FF, on the flat extracted network | `make top-flat`, runs/top_route.rst run G, c9ea680 |
+| top routed: detailed route, timing | no violation; setup and hold met | 0 violations, GDS merged; after the routed ECO -103.6 ps setup at SS and +2.9 ps hold at FF (flow extraction); flat setup -103.6 ps at SS, hold -13.5 ps (SS) and -40.7 ps (FF) at output ports | `make top-flat`, runs/top_route.rst run G, c9ea680 |
+| top full sign-off | SIGNOFF PASS | not ended: killed out of memory after 8,960 s; until then lvs (wells), crossings (since listed, passes alone), electrical (24 slew pins), slack (setup -133.1 ps SS, hold -16.6 ps FF, shift hold -76.2 ps FF) and power (hclk period, since mended in the bench) failed | runs/top_route.rst, 4dcf2e1 |
+| middle-channel congestion (DR12) | fits | two beats: busiest cut 308 of 654 free tracks (47%) on the placed top; routed runs with no detailed-route violation | runs/top_congestion_dr12.rst, 191229a; runs/top_route.rst |
 | top static drop at workload power (DR8) | 1.9% of the supply | 1.62% VDD, 1.65% VSS at an estimated 1.23 W, on the first placement | runs/top_grid_dr8.rst |
 | peak power | recorded | 108.7 mW a slice, 10.4 mW for the top's own cells (placed), 880.3 mW for the block | runs/peak_power.rst |
-| static drop at 1.25 times peak power, both levels added | at most 3% | 2.11% VDD, 2.13% VSS (top grid on the placed top, slice's signed-off drop of its new grid); 3.30% and 3.39% before the new grid | `make ir-budget`, runs/peak_power.rst |
-| early sign-off (constraints and taps) | no failure | both levels | `make flow-ci`, a9f0fef |
+| static drop at 1.25 times peak power, both levels added | at most 3% | 2.11% VDD, 2.13% VSS (top grid on the placed top, slice's signed-off drop at 67f8ff5) | `make ir-budget`, runs/peak_power.rst |
+| early sign-off (constraints and taps) | no failure | both levels | `make flow-ci`, 2b36e7e |
 
 ## Status
 
@@ -61,33 +64,41 @@ The specification, interface manual and design review are in [doc/](doc/spec.rst
 RTL exists at full size (PROVIDERS_PER_CYCLE = 4), passes the testbench at both levels through
 the sign-off command with the mutant and coverage bars met, and is frozen at commit 56012a4
 (die 944.624 x 453.6 um, 0.4285 mm2; the specification's section RTL freeze), with one change
-since for an early sign-off failure (a9f0fef). Both levels are
-synthesized and placed at full size in CI and meet the placed-timing target, with scan chains
-stitched at both levels, and the netlists are proved equal to the RTL and simulated at gate
-level. The slice is routed to GDS on its new grid, and its full sign-off passes every check but
-the static drop. The top has its
-own clock tree and is routed to GDS with no router violation, but misses setup and hold in
-flat timing.
+since for an early sign-off failure (a9f0fef). Both levels are synthesized and placed at full
+size in CI, with scan chains stitched at both levels, and the netlists are proved equal to the
+RTL and simulated at gate level. Both levels are routed to GDS from the committed scripts: the
+slice with straps of its own over the credit macros and buffers beside its far ports
+(8a4e015), the top with its own clock tree and an ECO stage on the routed database (run G,
+c9ea680); their final netlists are proved equal to the RTL and pass the gate-level runs.
 
-Nothing is signed off. Open:
+Nothing is signed off. The slice's full sign-off at 8a4e015 passed every check that ended, the drop included, and failed ir only on a stale pending row; in its run again at 6d7465f every check that had ended passed but power and ir, whose workload simulation gave no verdict within its 40 minutes (runs/slice_ir.rst). Open:
 
-- The slice's static drop is 0.547% (VDD) and 0.543% (VSS) against its share of 0.5%, worst at
-  a credit macro under its own straps, after the grid fix that took it from 1.50% and 1.54%
-  (runs/slice_ir.rst). It is the slice's one open item in its full sign-off.
-- The routed top misses in flat timing: setup by 125.1 ps at SS on the broadcast trunk into the
-  column registers, hold by 28.6 ps (SS) and 34.9 ps (FF) at the book ports' outputs. Its flow
-  has no repair on the routed database yet (runs/top_route.rst).
-- The top's clock insertion is 960.8 ps at SS against DR9's 650 ps: at the width that the
-  extraction prices, a buffered trunk costs about 45 ps for each 100 um, and the farthest slice
-  pin lies about 1,040 um of trunk from the northwest clock pin. The spread across slices is
-  13.6 ps.
-- The top's full sign-off has not run; a run of its layout and timing checks alone is recorded
-  in runs/top_route.rst. The top's own static drop on the routed grid has not run.
-- The static drop budget at 1.25 times peak power (2.11% and 2.13% against 3%) rests on the top's
-  grid solved on the placed top with its cells' power from placement, not on the routed top.
-- The testbench's 11 runs take over the 40 s aimed at on the shared machine.
+- The routed top misses timing: after its ECO, setup by 103.6 ps at SS on the flow's extraction
+  (configuration reads and broadcast branches across the die, and the 5% on-chip variation on
+  clock branches of 560 to 670 ps), and in flat timing hold by up to 40.7 ps at FF at output
+  ports, whose budgets count from all registers' mean arrival. Its sign-off run found setup
+  -133.1 ps at SS, hold -16.6 ps at FF and, in shift, -76.2 ps from the scan inputs into the
+  slices' chains, and 24 pins over the slew limit (runs/top_route.rst).
+- The top's full sign-off has not ended: the machine ran out of memory 8,960 s into it. Until
+  then lvs failed on 5,200 n-wells without a tap (the five it named lie inside the slices, whose
+  own wells pass; the rest were not listed), crossings on unlisted entries (since listed; the
+  check alone passes), electrical, slack, and power, because the workload's bulk set-up ran hclk
+  faster than the SDC (the bench now keeps 2 ns for that run). The top's DRC, drop on the routed
+  grid, clock and constraint checks and the levels check have not been judged.
+- The top's clock insertion is 971.7 ps at SS against DR9's 650 ps: a buffered trunk at the
+  width that the extraction prices costs about 45 ps for each 100 um, the slices' pins arrive at
+  about 570 ps, and the slice's own tree adds 312 ps. The spread across slices is 5.3 ps.
+- In CI the top's placement misses by 253.9 ps (listed in signoff/pending): on the placed
+  slice's abstract of the new grid it started 1,017.6 ps short on the broadcast's branch
+  registers. The sign-off build of the same RTL on the routed slice's views placed at +30.3 ps.
+- The drop budget at 1.25 times peak power (2.11% and 2.13% against 3%) rests on the top's grid
+  solved on the placed top and on the slice's drop as signed off at 67f8ff5.
+- The testbench's 11 runs take about 50 s a level on the shared machine, over the 40 s aimed at.
 
-Every miss that the checks see stands in [signoff/pending](signoff/pending) with its figure.
+Every miss that a finished check saw stands in [signoff/pending](signoff/pending) with its figure,
+the top's from the run that did not end included, but for the top's power check, whose miss the
+bench's `+spec_hclk` mends and which has not run again, and its crossings, whose entries are now
+listed and which pass when run alone.
 
 ## Using the repository
 
