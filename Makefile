@@ -99,16 +99,20 @@ signoff: signoff-slice signoff-top
 
 signoff-slice: slice-signoff slice-views
 	$(PYTHON) flow/check_layout.py slvt $(SLICE_WORK)/final.def $(LAYOUT_LEFS)
+	$(PYTHON) flow/check_wells.py $(SLICE_WORK)/final.gds
 	$(MAKE) eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
 	$(MAKE) gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
 
 signoff-top: signoff-slice
 	$(MAKE) top-final TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+	tail -n +3 signoff/fxagg.bumps.toml | cmp - $(SIGNOFF_TOP)/bumps.toml \
+	  || { echo "signoff/fxagg.bumps.toml differs from the floorplan's bumps: make top-bumps"; exit 1; }
 	$(MAKE) eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
 	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
 	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
 	  GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
+	$(PYTHON) flow/check_wells.py $(SIGNOFF_TOP)/final.gds
 	$(MAKE) top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
 	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
@@ -136,3 +140,18 @@ pictures: slice-place top-place
 	  PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/fxagg_slice.lef" PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_OUT=doc/images/top_place.png \
 	  PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# the bump array's supply sources for the sign-off's drop check, a generated copy of what the
+# top's floorplan writes
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/floorplan.odb
+	{ echo "# Generated: the bump array's supply sources, written by flow/top/pdn.tcl at the top's floorplan"; \
+	  echo "# (results folder, fxagg_bumps.toml; copied by make top-bumps). Do not edit by hand."; \
+	  cat $(TOP_BUILD)/bumps.toml; } > signoff/fxagg.bumps.toml
+
+# picture of the routed top of the sign-off build, with the routed slice's LEF
+.PHONY: top-picture
+top-picture:
+	PICTURE_LEFS="$(PICTURE_LEFS) $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef" PICTURE_DEF=$(SIGNOFF_TOP)/final.def \
+	  PICTURE_OUT=doc/images/top_route.png PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl

@@ -1,4 +1,4 @@
-include = "signoff/fxagg.limits.toml"
+include = ["signoff/fxagg.limits.toml", "signoff/fxagg.bumps.toml"]
 design = "design.json"
 # Every tool's time-out doubled: the workload's simulation on the slice's final netlist gave no
 # verdict within 40 minutes on a loaded machine, where an earlier run of the same layout had ended.

@@ -80,8 +80,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 # Chain data moves only while scan_en is high, which the shift mode times at 10 ns. With scan_en
 # held at 0 every chain head's scan input is deselected by its scan mux and no chain tail feeds
 # functional logic, so these port paths through the slices, whose timing views cannot see the
-# slices' scan muxes, are false in the functional modes.
+# slices' scan muxes, are false for setup in the functional modes. The equivalence check proves
+# it at both levels: with scan_en held at 0 the netlists equal the RTL, in which the scan inputs
+# reach no register and the scan outputs are tied low. Their hold checks stay, as
+# hold does not depend on the period: the layout's repair then meets the shift mode's hold on
+# them too, which the full sign-off of the routed top found missed by 76.2 ps at FF when these
+# paths were false for hold as well.
 if {!$test_value} {
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }

@@ -8,55 +8,8 @@ set block [ord::get_db_block]
 set ::pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::clock_pad_count 0
 
-# the slice's mean register insertion at the slow corner, from its views
-set report [open $::env(TOP_SLICE_CLOCK_REPORT)]
-set text [read $report]
-close $report
-if {![regexp {insertion mean ([0-9.]+)} $text -> slice_insertion]} {
-  error "clock balance: no insertion in $::env(TOP_SLICE_CLOCK_REPORT)"
-}
-
-# registers behind a net, through the tree's buffers and the clock gates
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks [$inst getName]/CLK
-      }
-    }
-  }
-  return $sinks
-}
-
-proc arrival {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
-  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-    error "clock balance: no clock arrival at $pin"
-  }
-  return $value
-}
-
-proc mean_arrival {pins} {
-  if {[llength $pins] == 0} {
-    error "clock balance: no registers"
-  }
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
+source $::env(TOP_CLOCK_PROCS_TCL)
+set slice_insertion [slice_clock_insertion]
 
 # mean arrival at the slice pins and at each tap's registers
 proc clock_means {taps slice_pins} {

@@ -42,6 +42,7 @@ detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 # port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
+source $::env(TOP_PORT_HOLD_MARGIN_TCL)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M6
@@ -50,6 +51,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 # Hold repair stopped at its default limit of buffers (13,383, RSZ-0508) with 55 ends still
 # missing by up to 62 ps, most of them scan hops between registers of different taps.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
+# Setup repair's new buffers can drive past the slew limit: sign-off of run G found 24 pins over
+# it (rebuffer8053/A at 456 ps against 320), where the flow's extraction saw 2. The limits are
+# repaired again here with a fifth of each kept for the routes.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement {*}$::env(TOP_LEGALIZER_ARGS)
 check_placement
 estimate_parasitics -placement

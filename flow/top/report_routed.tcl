@@ -1,5 +1,6 @@
 # slack and limits of the routed top on extracted parasitics, at each corner, with the port
-# budgets counted from the built tree as at the tree's repair
+# budgets counted from the built tree as at the tree's repair, and the inputs' hold margin
+# (port_hold_margin.tcl) in the hold figures
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -8,6 +9,7 @@ write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
+source $::env(TOP_PORT_HOLD_MARGIN_TCL)
 set_propagated_clock [all_clocks]
 
 foreach corner $::env(CORNERS) {

@@ -11,11 +11,27 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FXAGG_SLICE_VIEWS)/fxagg_slice_fa
 # from the built tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_TREE_TCL = $(FXAGG_ROOT)/flow/top/clock_tree.tcl
+export TOP_CLOCK_PROCS_TCL = $(FXAGG_ROOT)/flow/top/clock_procs.tcl
 export TOP_CLOCK_BALANCE_TCL = $(FXAGG_ROOT)/flow/top/clock_balance.tcl
+export TOP_CLOCK_REBALANCE_TCL = $(FXAGG_ROOT)/flow/top/clock_rebalance.tcl
+export TOP_CASE_LIMITS_TCL = $(FXAGG_ROOT)/flow/top/case_limits.tcl
+# Sign-off read long resistive nets' slews up to 1.8 times the flow's extraction (_48905_/A:
+# 400 ps against 218 ps, with the same wire resistance and 11% more capacitance), so the repair
+# on the routed top holds every pin to 200 ps in place of the library's 320 ps.
+export TOP_ECO_MAX_SLEW = 200
+# Sign-off extracts afresh, so the repair on the routed top aims at a few ps of margin on both
+# sides. With 5 ps for hold on a top whose taps the tree's balance had left 60 ps apart, a round
+# took 3,793 hold buffers and lost 47 ps of setup, and was undone; with the taps balanced again
+# on the routed top, 3 ps left one end at -4.7 ps at FF in sign-off (a top register into a slice
+# pin), so the hold margin is 8 ps.
+export TOP_ECO_SETUP_MARGIN = 5
+export TOP_ECO_HOLD_MARGIN = 8
 export TOP_SLICE_CLOCK_REPORT = $(FXAGG_SLICE_VIEWS)/clock_slow.rpt
 export CTS_REPAIR_TCL = $(FXAGG_ROOT)/flow/top/cts_repair.tcl
 export TOP_FUNC_SDC = $(FXAGG_ROOT)/flow/constraints/fxagg_func.sdc
 export HOLD_SLACK_MARGIN = 15
+export TOP_PORT_HOLD_MARGIN_TCL = $(FXAGG_ROOT)/flow/top/port_hold_margin.tcl
+export TOP_PORT_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
