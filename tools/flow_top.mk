@@ -115,7 +115,7 @@ TOP_ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ADDITIONAL_GDS=$(SLICE_GDS)
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl tools/hooks/top_pre_cts.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib $(FXAGG_SLICE_VIEWS)/clock_slow.rpt,$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
+	$(call top_digest,$(TOP_BUILD)/placed.odb $(TOP_ROUTE_CONFIG) flow/top/cts_repair.tcl flow/top/port_hold_margin.tcl flow/top/clock_tree.tcl flow/top/clock_procs.tcl flow/top/clock_balance.tcl tools/hooks/top_pre_cts.tcl tools/hooks/top_post_cts.tcl $(FXAGG_SLICE_VIEWS)/fxagg_slice_fast.lib $(FXAGG_SLICE_VIEWS)/clock_slow.rpt,$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	cp $(TOP_BUILD)/placed.odb $(TOP_RESULTS)/3_place.odb
@@ -142,7 +142,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist and SPEF,
 # and the GDS merge streams them with the cells' and the slice's layouts.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/route.odb tools/hooks/top_eco.tcl flow/top/report_routed.tcl $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
+	$(call top_digest,$(TOP_BUILD)/route.odb $(TOP_ROUTE_CONFIG) tools/hooks/top_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/clock_rebalance.tcl flow/top/case_limits.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb

@@ -4,11 +4,34 @@
 set ::env(TOP_ROUTED_SPEF) 5_route.spef
 source $::env(TOP_ROUTED_REPORT_TCL)
 
-# sign-off extracts afresh, so the repair aims at a few ps of margin on both sides; with 5 ps
-# for hold, the routed top took 3,793 hold buffers in a round that was then undone, having
-# lost 47 ps of setup
-set setup_margin 5
-set hold_margin 3
+# the filler cells of the routed top, put back at the end: the edits' placement takes them out
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+
+# the clock balanced again on the extracted layout (clock_rebalance.tcl); the router places,
+# routes and extracts its edits, and the routed top is timed again
+follow_edits
+source $::env(TOP_CLOCK_REBALANCE_TCL)
+# the scan enable's and test mode's drivers sized for their slews (case_limits.tcl), in the
+# same edits
+source $::env(TOP_CASE_LIMITS_TCL)
+set followed [follow_edits -detailed -route_args "-droute_end_iter 64 -verbose 1" \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"]
+puts "clock rebalance and case-lifted limits: routed, $followed"
+global_route -end_incremental
+set ::env(TOP_ROUTED_SPEF) 5_rebalance.spef
+source $::env(TOP_ROUTED_REPORT_TCL)
+rebalance_spread
+
+# margins and the slew limit of the repair from the route settings
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set_max_transition $::env(TOP_ECO_MAX_SLEW) [current_design]
 set hold_met [expr {[worst_slack -min] >= $hold_margin}]
 set misses [expr {[worst_slack -max] < $setup_margin || !$hold_met}]
 set limits $::env(REPORTS_DIR)/5_eco_limits.rpt
@@ -17,12 +40,6 @@ if {[string trim [read [set channel [open $limits]]][close $channel]] ne ""} {
   set misses 1
 }
 if {$misses} {
-  set fillers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      lappend fillers [[$inst getMaster] getName]
-    }
-  }
   remove_fillers
   set_opt_config -area_per_period $::env(TOP_AREA_PER_PERIOD)
   # where hold is met at its margin already, hold repair is left out: in one routed top it
@@ -31,12 +48,12 @@ if {$misses} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args \
     -extract_args "-ext_model_file $::env(RCX_RULES)" \
     -route_args "-droute_end_iter 64 -verbose 1"
-  filler_placement [lsort -unique $fillers]
-  global_connect
-  check_placement
   set ::env(TOP_ROUTED_SPEF) 6_1_fill.spef
   source $::env(TOP_ROUTED_REPORT_TCL)
 } else {
   puts "eco: nothing to repair"
 }
+filler_placement $fillers
+global_connect
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
