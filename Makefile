@@ -130,6 +130,12 @@ ir-budget: top-grid-budget
 	$(PYTHON) flow/ir_budget.py check $(SLICE_SIGNOFF_RUN) $(IR_BUDGET_OUT)/grid.log --scale $(IR_SCALE) \
 	  --limit-pct $(IR_LIMIT_PCT)
 
+# the same budget in the sign-off's drop solver (tools/README.rst)
+.PHONY: ir-budget-signoff-solver
+ir-budget-signoff-solver: top-grid-budget-openroad
+	$(PYTHON) flow/ir_budget.py check $(SLICE_SIGNOFF_RUN) $(IR_BUDGET_OPEN_OUT)/grid.log --scale $(IR_SCALE) \
+	  --limit-pct $(IR_LIMIT_PCT)
+
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -4,16 +4,30 @@ file mkdir $out
 foreach lib $::env(GRID_LIBS) {
   read_liberty $lib
 }
-read_db $::env(GRID_DB)
+# the layout as a database, or as its DEF with the LEFs (for a solver that can't read the
+# database that the router wrote)
+if {[info exists ::env(GRID_DEF)] && $::env(GRID_DEF) ne ""} {
+  foreach lef $::env(GRID_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(GRID_DEF)
+} else {
+  read_db $::env(GRID_DB)
+}
 read_sdc $::env(GRID_SDC)
 set block [ord::get_db_block]
 
-# ASAP7 gives M8 and M9 no resistance. They take M7's sheet resistance (0.4 ohm a square),
-# which is what the sign-off drop check assumes for them.
+# Every layer and cut takes the kit's resistance from the platform's RC settings, so that a
+# layout read from DEF is priced as the routed database is. ASAP7 gives M8 and M9 none. They
+# take M7's sheet resistance (0.4 ohm a square), which is what the sign-off drop check assumes
+# for them.
+source $::env(GRID_RC)
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
-foreach name {M7 M8 M9 V7 V8} {
-  puts [format "grid: %s %.3f ohm" $name [[[ord::get_db_tech] findLayer $name] getResistance]]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[regexp {^[MV][1-9]$} [$layer getName]]} {
+    puts [format "grid: %s %.3f ohm" [$layer getName] [$layer getResistance]]
+  }
 }
 
 # Loads, by default estimates. The top's cells draw what the timer gives at the typical corner
