@@ -202,7 +202,7 @@ TOP_TYPICAL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7s
 TOP_GRID_DB ?= $(TOP_BUILD)/placed.odb
 TOP_GRID_BUMPS ?= $(TOP_BUILD)/bumps.toml
 TOP_GRID_ENV = GRID_LIBS="$(TOP_TYPICAL_LIBS)" GRID_DB=$(abspath $(TOP_GRID_DB)) GRID_SDC=$(TOP_SDC) \
-  GRID_BUMPS=$(abspath $(TOP_GRID_BUMPS))
+  GRID_BUMPS=$(abspath $(TOP_GRID_BUMPS)) GRID_RC=$(TOP_PLATFORM)/setRC.tcl
 
 .PHONY: top-grid
 top-grid: $(TOP_GRID_DB)
@@ -238,6 +238,29 @@ top-grid-budget: $(TOP_GRID_DB)
 	  laypnr -exit -no_init -threads $(TOP_CORES) flow/top/grid_drop.tcl > $(IR_BUDGET_OUT)/grid.log 2>&1 \
 	  || { tail -20 $(IR_BUDGET_OUT)/grid.log; exit 1; }
 	grep '^grid:' $(IR_BUDGET_OUT)/grid.log
+
+# The same budget in OpenROAD's drop solver, which the sign-off's drop check runs. On the same
+# layout, resistances, loads and bumps, the two solvers part by two to five times (run L: 8.05 mV
+# and 36.2 mV at the worst slice point), so the budget states both. OpenROAD can't read the
+# router's database: it reads the final DEF and the LEFs.
+TOP_GRID_DEF ?= $(TOP_BUILD)/final.def
+IR_BUDGET_OPEN_OUT ?= $(IR_BUDGET_OUT)_openroad
+TOP_GRID_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_128x64.lef \
+                 $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
+
+.PHONY: top-grid-budget-openroad
+top-grid-budget-openroad: $(TOP_GRID_DEF)
+	mkdir -p $(IR_BUDGET_OPEN_OUT)
+	slice_mw=$$($(PYTHON) flow/ir_budget.py slice-power $(SLICE_SIGNOFF_RUN)) || { echo "$$slice_mw"; exit 1; }; \
+	test -s $(TOP_POWER_TABLE) || { echo "no power table $(TOP_POWER_TABLE)"; exit 1; }; \
+	$(TOP_GRID_ENV) GRID_DEF=$(abspath $(TOP_GRID_DEF)) GRID_LEFS="$(TOP_GRID_LEFS)" \
+	GRID_OUT=$(abspath $(IR_BUDGET_OPEN_OUT)) GRID_SCALE=$(IR_SCALE) \
+	GRID_SLICE_MW=$$slice_mw GRID_TOP_POWER=$(abspath $(TOP_POWER_TABLE)) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/top/grid_drop.tcl > $(IR_BUDGET_OPEN_OUT)/grid.log 2>&1 \
+	  || { tail -20 $(IR_BUDGET_OPEN_OUT)/grid.log; exit 1; }
+	grep '^grid:' $(IR_BUDGET_OPEN_OUT)/grid.log
 
 # global route of the placed top, the middle channel's usage and a picture of the congestion
 TOP_PICTURE_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
