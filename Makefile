@@ -114,8 +114,14 @@ signoff-top: signoff-slice
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
 	$(PYTHON) flow/check_wells.py $(SIGNOFF_TOP)/final.gds
 	$(MAKE) top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+	# the drop budget of both levels needs the sign-off's power table, so it runs after the
+	# sign-off, whose verdict stays the recipe's status
 	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
-	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg
+	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg; status=$$?; \
+	for budget in ir-budget ir-budget-signoff-solver; do \
+	  $(MAKE) $$budget TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
+	    TOP_GRID_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb || status=1; \
+	done; exit $$status
 
 # static drop of both levels at IR_SCALE times the workload's peak power, against IR_LIMIT_PCT of
 # the supply: the top's grid solved at the scaled loads, plus the slice's own sign-off drop scaled
