@@ -61,13 +61,13 @@ The plan was reviewed before design work, and every finding below was shown with
      - With checkerboard bumps each rail's bumps are 100 um apart. On the thin M9 and M8 of ASAP7 the top's drop was estimated at 1.7% to 2.8% from the macros alone, against a share of 1.4%. Straps under a bump column would have carried both rails.
      - The 2.4% at workload power is shared as 0.5% in the slice and 1.9% in the top. One wide strap per rail runs beside each bump column and row. The grid is tried against the bumps from the first floorplan on.
      - runs/top_grid_dr8.rst (bumps as sources, estimated power at the first placement), then the sign-off IR check at both levels
-     - open: the planned straps dropped 10.8% at an estimated 1.23 W; six strap pairs per bump pitch give 1.62% (VDD) and 1.65% (VSS) against 1.9% (runs/top_grid_dr8.rst). At 1.25 times the measured peak power (880 mW, runs/peak_power.rst) the top grid drops 1.43% (VDD) and 1.46% (VSS) to the slices' pins; added to the slice's own drop at 1.25 times (0.68% on each rail, from its full sign-off on the new grid, runs/slice_ir.rst) that is 2.11% and 2.13% against 3% (``make ir-budget``). With straps of their own 0.216 um wide over the credit macros the slice's drop passes in its full sign-off at 8a4e015: 0.42% (VDD) and 0.44% (VSS) against 0.5%, worst at spine cells (runs/slice_ir.rst). The top's drop on the routed grid has not been judged: its sign-off run had no workload power, then was killed (runs/top_route.rst)
+     - open: the planned straps dropped 10.8% at an estimated 1.23 W; six strap pairs per bump pitch give 1.62% (VDD) and 1.65% (VSS) against 1.9% (runs/top_grid_dr8.rst). At 1.25 times the measured peak power (880 mW, runs/peak_power.rst) the top grid drops 1.43% (VDD) and 1.46% (VSS) to the slices' pins; added to the slice's own drop at 1.25 times (0.68% on each rail, from its full sign-off on the new grid, runs/slice_ir.rst) that is 2.11% and 2.13% against 3% (``make ir-budget``). With straps of their own 0.216 um wide over the credit macros the slice's drop passes in its full sign-off at 8a4e015: 0.42% (VDD) and 0.44% (VSS) against 0.5%, worst at spine cells, and the slice's full sign-off at d1b94e9 passes as a whole (SIGNOFF PASS, 0.425% and 0.442%, runs/slice_ir.rst). On routed run L the block's peak power is 885.4 mW, and at 1.25 times it the top grid to the slices' pins plus the slice's own drop is 1.965% (VDD) and 2.009% (VSS) against 3% (``make ir-budget``, runs/peak_power.rst). The sign-off's own drop check on routed run L, fed from the bumps, misses the top's 1.9%: 5.10% (VDD) and 5.38% (VSS) at the slices' supply points, about four times the project's solve of the same grid in the router's solver (runs/top_route.rst) The top's full sign-off of run L at b448bfc, on the bump array, finds 5.10% (VDD) and 5.38% (VSS) against 1.9% at the middle of a slice. The same grid script in that check's solver (OpenROAD) reads 5.17% and 5.42%, and in the router's solver 1.15% and 1.17%, on the same DEF, loads and resistances: the router's solver, on which the figures above rest, reads about a quarter of the sign-off's. In the sign-off's solver the two-level budget at 1.25 times is 6.97% and 7.31% against 3% (``make ir-budget-signoff-solver``, runs/peak_power.rst); the top grid is not yet sized for the sign-off's figure.
    * - DR9
      - serious
      - About 870 um of wire from the clock pin to a slice pin cost 300 to 420 ps, and a 250 um slice tree to about 8,000 sinks 250 to 300 ps. A 400/200 split missed the 650 ps cap, and the top's boundary registers sat 200 ps early.
      - LVT buffers on double-width M6 and M7 for trunk and H-tree, a split of 350 ps in the top and 280 ps in the slice, and boundary registers clocked from taps matched to the slice's insertion.
      - runs/top_route.rst (the top's own trunk, H-tree and region taps, ``flow/top/clock_tree.tcl`` and ``flow/top/clock_balance.tcl``), then the measurement on the flat clock network at both corners (``flow/flat_timing.tcl``)
-     - open: on the flat extracted clock network of routed run G (``make top-flat``, commit c9ea680, slice at 8a4e015, runs/top_route.rst) the insertion is 971.7 ps at SS and 631.0 ps at FF against 650, and the skew across slices 5.3 and 4.3 ps against 120. Double width is not on the width table of M6 and M7; a trunk of the 0.16 um rule was extracted at about the minimum width's resistance (run A), so the trunk runs at the minimum width with double spacing, a BUFx16f every 100 um, at about 45 ps for each 100 um. The slices' pins arrive at about 570 ps and the slice adds 312 ps; the cap needs a faster trunk or a clock entry nearer the middle of the die
+     - open: on the flat extracted clock network of routed run L (``make top-flat``, commit 016382a, slice at d1b94e9, runs/top_route.rst) the insertion is 948.7 ps at SS and 626.3 ps at FF against 650, and the skew across slices 12.8 and 11.6 ps against 120 (run G, c9ea680: 971.7 and 631.0 ps, skew 5.3 and 4.3 ps). Since run H the taps are balanced again on the routed, extracted top (``flow/top/clock_rebalance.tcl``), their registers' means at 849 to 866 ps against the slices' 857.6 ps at SS. Double width is not on the width table of M6 and M7; a trunk of the 0.16 um rule was extracted at about the minimum width's resistance (run A), so the trunk runs at the minimum width with double spacing, a BUFx16f every 100 um, at about 45 ps for each 100 um. The slices' pins arrive at about 570 ps and the slice adds 312 ps; the cap needs a faster trunk or a clock entry nearer the middle of the die
    * - DR10
      - minor
      - The plan called the slices lockstep, but ``bk1_ready`` low holds the south row while the north row runs on.
@@ -85,7 +85,7 @@ The plan was reviewed before design work, and every finding below was shown with
      - The M7 power vias in the middle channel may leave about 257 horizontal tracks for about 290 broadcast wires. With a branch register for each column held beside the slice pins, the global route of the placed top overflowed in the channel. Its busiest cut carried 618 nets on 654 free tracks of M2, M4 and M6 (94%, or 126% of the 75% that routing may fill).
      - The broadcast goes in two beats over a 136-bit trunk, at one cycle of first-book latency. The high half waits beside the trunk register in the west column, and each column's branch register is loaded one half a beat.
      - the top's global route, runs/top_congestion_dr12.rst
-     - closed: the global route of the two-beat netlist leaves the channel's busiest cut at 308 of 654 free tracks (47%) and no gcell edge short of a track (commit 191229a)
+     - closed: the global route of the two-beat netlist leaves the channel's busiest cut at 308 of 654 free tracks (47%) and no gcell edge short of a track (commit 191229a); routed runs G to L end detailed routing with no violation (runs/top_route.rst)
    * - R2-1
      - serious
      - Every level above about 1.05 million USD (2^20) was dropped for every taker, because its 20-bit notional saturated to all ones, which the screen treats as unpriced.

@@ -368,7 +368,7 @@ Clocking
 
 ``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers at double spacing on the next width that the layers' width tables allow above the minimum, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, because they allow no double width. At the minimum width a buffered trunk costs about 45 ps for each 100 um at the slow corner, so the far slices' pins would be clocked at about 570 ps. A trunk of the wider rule, a buffer every 250 um, was clocked at about 340 ps by the placement estimate, but once routed its nets were extracted at about the minimum width's resistance and the pins arrived near 620 ps. As built, the trunk and H-tree run at the minimum width with double spacing, a BUFx16f every 100 um, down the west column and along the channel to the middle, and the slice pins are clocked at about 570 ps at the slow corner (run record Top clock tree, routing and GDS). With the slice's own 312 ps the insertion is about 970 ps, over the cap of 650 ps.
 
-The top's registers are clocked from taps delayed to match the slice's own insertion, 279.6 ps after the slice pin at the slow corner, so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, each clock gate stands at the centre of its registers, and each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion. The feeders to the taps take the same wide wires.
+The top's registers are clocked from taps delayed to match the slice's own insertion, 279.6 ps after the slice pin at the slow corner, so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, each clock gate stands at the centre of its registers, and each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion. The padding is set once on placement parasitics and set again on the routed, extracted top, where the routed trunk is faster than placement prices it and unevenly so: in run L the taps' register means lie within 849 to 866 ps of the slices' 857.6 ps at the slow corner, and the flat insertion is 948.7 ps (run record Top clock tree, routing and GDS). The feeders to the taps take the same wide wires.
 
 ``hclk`` reaches only the AHB bridge at the southwest corner. It is asynchronous to ``clk``, and every crossing goes through the request and acknowledge handshake of the bridge.
 

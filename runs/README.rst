@@ -251,6 +251,36 @@ standard-cell area without macros.
      - not ended
      - 11,801
      - top_route.rst
+   * - slice sign-off, d1b94e9
+     - slice
+     - the slice rebuilt on a new machine (as 8a4e015, figure for figure), full sign-off: SIGNOFF PASS, drop 0.425% and 0.442%
+     - +21.9
+     - 0
+     - +7.5
+     - --
+     - 0
+     - 13,767
+     - slice_ir.rst
+   * - top routed, runs H to L
+     - top
+     - routed, clock balanced again on the routed top, ECO, GDS (runs H to K trials, run L at 016382a, slice d1b94e9; run L built again at 016382a on a new machine, figure for figure); flat timing and own checks of runs K and L
+     - -40.1 (flow, L), -60.8 (flat, L)
+     - -526
+     - +3.6 (flow, L), -49.8 (flat, output ports)
+     - --
+     - 0
+     - --
+     - top_route.rst
+   * - top sign-off, run L
+     - top
+     - full sign-off at b448bfc on the bumps, SIGNOFF OPEN: lvs (wells, tool row), electrical, slack, clocks, ir (5.10% and 5.38%) and drc (2,294 M4 markers, all inside the slices' credit memories) on pending rows, levels passed; the drop gap to the own budget traced to the solvers (peak_power.rst)
+     - -75.4
+     - -663
+     - -15.1
+     - --
+     - 2,294 markers
+     - --
+     - top_route.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)
@@ -263,7 +293,7 @@ standard-cell area without macros.
      - top_route.rst
    * - peak power
      - both
-     - slice routed (sign-off power, 108.73 mW), top placed (workload activity, 10.42 mW)
+     - slice routed (sign-off power, 108.73 mW, then 108.15 mW at d1b94e9), top placed (workload activity, 10.42 mW), then routed run L (sign-off power table, 20.21 mW)
      - --
      - --
      - --
@@ -273,7 +303,7 @@ standard-cell area without macros.
      - peak_power.rst
    * - IR budget at 1.25 times peak power
      - both
-     - top grid solved placed at 1.25 times peak power, slice's sign-off drop scaled: FAIL (3.30%, 3.39%) with the old slice grid, PASS (2.11% VDD, 2.13% VSS against 3%) with the new one
+     - top grid solved at 1.25 times peak power, slice's sign-off drop scaled: FAIL (3.30%, 3.39%) with the old slice grid, PASS (2.11% VDD, 2.13% VSS against 3%) with the new one; on routed run L with the slice of d1b94e9, PASS (1.965% and 2.009%)
      - --
      - --
      - --
@@ -295,5 +325,6 @@ standard-cell area without macros.
 The top's grid run rests on estimated loads (1.23 W, the timer's default activity on the placed
 slice), not on the workload's power, so its 1.65% is an estimate.
 
-The block's peak power is 880.3 mW, and at 1.25 times it both rails miss 3% with the slice's
-drop as signed off before its grid fix.
+The block's peak power is 885.4 mW on routed run L (880.3 mW with the top placed), and at 1.25
+times it both rails keep within 3% (1.965% and 2.009%) with the slice's drop as signed off at
+d1b94e9.

@@ -130,11 +130,61 @@ a grid log without its VSS line, on a report whose ``drop/VSS`` item had no figu
 log solved at 1.25 when 1.0 was judged, and, through ``make ir-budget``, on a slice run folder
 that does not exist.
 
+Routed top (run L) and the slice signed off at d1b94e9
+------------------------------------------------------
+
+The top's full sign-off of run L (runs/top_route.rst) passed its power check on the routed top:
+the workload ``test=workload +spec_hclk`` counted from 267,669 to 268,538 ns, each slice taken
+at the 108.2 mW of its own sign-off run (d1b94e9, which passed, runs/slice_ir.rst). Its table
+of the top's own cells (``build/signoff/fxagg/power/instances.tsv``) gives them 20.21 mW, about
+twice the placed figure above, now with the clock tree, hold buffers and routed wires.
+``make ir-budget`` with ``TOP_GRID_DB`` on run L's final database (the placed one lacks cells
+that the routed repair added), ``SLICE_SIGNOFF_RUN`` on the slice's sign-off at d1b94e9 and
+``TOP_POWER_TABLE`` on that table gave::
+
+    grid: loads times 1.250 of 8 slices of 108.150 mW, top 2123451 cells 20.214 mW, total 885.416 mW
+    peak power 885.4 mW: 8 slices of 108.15 mW, top 2123451 cells 20.21 mW; judged at 1.25 times against 3% of 0.70 V
+    VDD: top grid 1.434% to u_slice2 + slice 0.531% (1.25 x 0.4246% at _106890_) = 1.965%, top's own cells 1.957%, limit 3%: met
+    VSS: top grid 1.456% to u_slice2 + slice 0.553% (1.25 x 0.4424% at clkbuf_leaf_9__014913_) = 2.009%, top's own cells 1.680%, limit 3%: met
+    ir budget: PASS
+
+The cell count includes the filler cells, which draw nothing. The block's peak power is thus
+885.4 mW (8 x 108.15 mW for the slices and 20.21 mW for the top's own cells), and both rails
+keep about a third of the 3% at 1.25 times that power. The top's own worst cells are now the
+clock trunk's feeders in the middle channel (``clk_feed_channel_1_3``, 1.957% on VDD).
+
+The budget in the sign-off's drop solver
+----------------------------------------
+
+The top's full sign-off of run L at b448bfc (runs/top_route.rst) judged the drop on the bump
+array at 5.10% (VDD) and 5.38% (VSS) of 0.7 V at 1.0 times the load, where ``make ir-budget``
+above gives the top grid 1.434% and 1.456% at 1.25 times. The grid script (now setting every
+layer's resistance from the platform's RC settings, which left the figures above unchanged)
+was run on the same final DEF with the same loads, bumps and resistances in the two solvers
+(``make ir-budget`` and ``make ir-budget-signoff-solver``, tools/README.rst), at 1.25 times the
+power of the sign-off's table::
+
+    router's solver:  VDD: top grid 1.434% to u_slice2 + slice 0.531% = 1.965%, top's own cells 1.957%, limit 3%: met
+                      VSS: top grid 1.456% to u_slice2 + slice 0.553% = 2.009%, top's own cells 1.680%, limit 3%: met
+    OpenROAD solver:  VDD: top grid 6.438% to u_slice6 + slice 0.531% (1.25 x 0.4246% at _106890_) = 6.969%, top's own cells 4.130%, limit 3%: missed
+                      VSS: top grid 6.755% to u_slice2 + slice 0.553% (1.25 x 0.4424% at clkbuf_leaf_9__014913_) = 7.308%, top's own cells 3.986%, limit 3%: missed
+
+At 1.0 times the load, the same script in OpenROAD on the database that the sign-off built read
+5.171% and 5.423%, within 0.07 points of the check. The solvers part by about four and a half
+times at the worst slice point (8.05 and 36.2 mV at 1.0 times, router and OpenROAD, on the DEF
+read by each), and by about two and a half times at the top's own cells with the slices'
+loads set to zero (4.21 and 10.90 mV). The sign-off's current table shows each slice's current
+entering the middle of each of its M6 supply pins (x 597.672 um on ``u_slice6``, up to 10 mA into
+one node of a 208 um strap), where the router's solver spreads it along the pins; which model
+is nearer the slice's real draw, which is spread along those pins by its own straps, was not
+settled. The budget is thus met in the router's solver and missed in the sign-off's, and the
+sign-off's figure is the one that counts (signoff/pending, ``fxagg:ir``).
+
 Not checked
 -----------
 
-- The top's cells were measured placed, without a clock tree and with estimated wires. The
-  sign-off's own power and drop at the top need the routed top.
+- The first top figure (10.42 mW) was measured placed, without a clock tree and with estimated
+  wires; the routed run L's figure (20.21 mW) comes from the sign-off's power table.
 - All slices are taken at the power of ``u_slice0``.
 - The two levels' activity comes from two runs of the same test, with windows 20.25 us apart.
 - The top's worst own cell on VSS is a clock gate of the book egress in the north-east corner of

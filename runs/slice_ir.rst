@@ -208,3 +208,54 @@ which ended in time in the first run, gave no verdict within its 40 minutes here
 jobs sharing the machine. Both configurations now set ``patience = 2``, which doubles every
 tool's time-out.
 
+
+Full sign-off on a rebuilt slice (commit d1b94e9): SIGNOFF PASS
+---------------------------------------------------------------
+
+On a new machine with an empty build folder the slice was built again from commit d1b94e9
+(``make slice-views FLOW_THREADS=4``, synthesis to views in about seven minutes). Its layout
+came out as at 8a4e015, figure for figure: routed setup +8.7 ps at SS and hold +9.1 ps at FF on
+the flow's extraction, mean insertion 311.8 ps at SS and 204.7 ps at FF (spread 40.1 and
+43.3 ps). The full sign-off then ran beside the top's layout runs and a partial sign-off of the top,
+from a worktree at that commit (``signoff run signoff/fxagg_slice.toml -j 6 --record``), in 5,298 s:
+
+::
+
+    PASS  lock, size, placement, structure, grid, design, equiv, crossings, lvs (7 of 7),
+          bench (14 of 14), parasitics, electrical (19 of 19), slack (54 of 54), corners,
+          routing, gatesim (22 of 22), drc (3 of 3), mutants, power (3 of 3), exceptions,
+          constrained, clocks (15 of 15), sdc (29 of 29), ir (2 of 2)
+    SIGNOFF PASS fxagg_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+          goals, faults, record
+
+Its figures (``build/signoff/fxagg_slice/report.json``; the recorded ones are in
+``runs/signoff.csv``):
+
+* setup +21.9 ps at SS and +212.3 ps at FF, hold +7.5 ps at FF and +14.6 ps at SS, in every
+  mode; shift setup +5,493 ps at SS;
+* drop 2.97 mV (0.425%) on VDD at ``_106890_`` and 3.10 mV (0.442%) on VSS at
+  ``clkbuf_leaf_9__014913_``, both near (40.5, 72.5) um, against 0.5%;
+* power 108.2 mW on the workload at TT (macros 69.8 mW, clock 8.1 mW, leakage 1.9 mW);
+* clock latency 328.0 ps at SS, skew 43.5 ps, clock-pin slew 47.1 ps, port skew 22.6 ps;
+* 0 router violations, 0 DRC violations (69,030 markers of rules that stock blocks break),
+  cell area 13,767 um2, 97,291 placed cells, utilisation 65.1% by the command's count (cells,
+  taps and macros over the core).
+
+The workload's simulation on the final netlist, which had given no verdict within 40 minutes
+in the run at 6d7465f, ended within the doubled time-out (``patience = 2``).
+
+Full sign-off again at b448bfc: SIGNOFF PASS
+--------------------------------------------
+
+On a second new machine the slice was built again from commit 016382a, whose slice flow is that
+of d1b94e9 (``make slice-views FLOW_THREADS=4``, 6.5 minutes), and came out figure for figure
+(routed setup +8.7 ps, hold +9.1 ps, insertion 311.8 and 204.7 ps). Its full sign-off ran from a
+worktree at b448bfc (``signoff run signoff/fxagg_slice.toml -j 6 --record``), beside the top's
+sign-off, and ended SIGNOFF PASS in 5,132 s with the same 27 checks and the same figures:
+setup +21.9 ps at SS, hold +7.5 ps at FF, drop 0.425% and 0.442%, 108.15 mW.
+
+Its DRC ran on 84 of the slice's 420 windows of 10 um, chosen by the command's seed. One of
+them reaches into a credit macro (``u_credit.u_bank3``) and a ladder macro, and holds 13 of the
+ladder macro's M4 pin rails, 96 nm tall, which drew no M4.W.3 marker; none of the 84 holds the
+vias of the credit macros' own straps. The top's DRC finds M4.W.3 broken on those vias inside
+the slice copies (runs/top_route.rst).

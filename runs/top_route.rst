@@ -353,3 +353,215 @@ Not run
 A full sign-off of the top that ends (the one above was killed), and so the top's power and
 static drop on the routed grid, DRC of the merged GDS, and the clocks, sdc, constrained,
 exceptions and levels checks.
+
+The clock balanced on the routed top (runs H to L)
+--------------------------------------------------
+
+A new machine started from an empty build folder. The slice was built again from commit d1b94e9
+(``make slice-views FLOW_THREADS=4``) and came out as at 8a4e015, figure for figure (routed
+setup +8.7 ps at SS, hold +9.1 ps at FF, insertion 311.8 and 204.7 ps). Five runs of the top
+followed, each from synthesis to GDS on that slice (``make top-final
+FXAGG_SLICE_VIEWS=build/fxagg_slice/views``, 4 threads to placement, 6 after); up to the stage
+that a run changed, each came out as the run before it, figure for figure. Runs H to K were
+trials on the way to run L, whose scripts are committed at 016382a; a trial's own commit is not
+kept, so the table names none.
+
+On a second new machine, the slice built again from 016382a (``make slice-views
+FLOW_THREADS=4``) came out as at 8a4e015 once more, and run L built again from 016382a on it
+(``make top-final TOP_BUILD=build/fxagg_L``, the same thread counts, 7.4 minutes) came out
+figure for figure: after the ECO setup -40.1 ps (TNS -526.2 ps) at SS, hold +27.3 ps at SS and
++3.6 ps at FF; its flat timing gave again 626.3 ps of insertion and 11.6 ps of skew across
+slices at FF, and hold -49.8 ps at the output ports at FF.
+
+====== ============================================================== =========
+Run    What changed                                                   commit
+====== ============================================================== =========
+H      the scan ports' paths false for setup only in the functional   (trial)
+       modes, so that their hold is repaired; inputs' hold repaired
+       20 ps earlier than the SDC
+I      the clock balanced again on the routed, extracted top; limits  (trial)
+       repaired again after the tree's hold repair
+J      the scan enable's and test mode's drivers sized up with the    (trial)
+       case lifted, then kept by dont_touch
+K      the routed repair holds slews to 200 ps                        (trial)
+L      the routed repair's hold margin 8 ps, from 3                   016382a
+====== ============================================================== =========
+
+================================= ============= ============= ============= ============= =============
+Figure                            H             I             J             K             L
+================================= ============= ============= ============= ============= =============
+tree's repair: setup SS (ps)      -52.3         -52.3         -52.3         -52.3         -52.3
+tree's repair: hold SS / FF (ps)  +12.0 / -57.7 +12.0 / -57.7 +12.0 / -57.7 +12.0 / -57.7 +12.0 / -57.7
+routed: setup SS (ps)             -81.2         -59.2         -59.2         -59.2         -59.2
+routed: hold SS / FF (ps)         -9.1 / -49.5  -17.8 / -50.5 -17.8 / -50.5 -17.8 / -50.5 -17.8 / -50.5
+taps' register means (ps)         846 to 905    849 to 866    849 to 866    849 to 866    849 to 866
+after the ECO: setup SS (ps)      -64.7         -44.1         -38.1         -40.3         -40.1
+after the ECO: setup TNS SS (ps)  -485.8        -642.8        -848.1        -541.4        -526.2
+after the ECO: hold SS / FF (ps)  +2.4 / +4.3   +17.0 / +1.7  +31.5 / +0.2  +30.8 / -1.5  +27.3 / +3.6
+pins past the flow's slew limit   1             3             0             18 (200 ps)   18 (200 ps)
+================================= ============= ============= ============= ============= =============
+
+Figures are the flow's, on its own extraction, with the inputs' hold taken 20 ps early (so a
+port's hold figure is 20 ps worse than the SDC's). The taps' means are the late arrivals of
+each tap's registers at SS with the slices' pins at 545.8 ps and the target at 857.6 ps (the
+pins plus the slice's 311.8 ps), read on the routed top before (H) and after the routed
+balance.
+
+What the runs showed:
+
+* Run H's worst setup paths after the ECO ran from ``bk1_ready`` into the book egress's clock
+  gates and ``in_ready`` registers (-64.7 ps). ``in_ready`` sat on the east tap, clocked at
+  739 ps early-derated against the 875 ps of the ports' reference register: the tree's balance
+  had read the taps at 876 to 920 ps on placement parasitics, but the trunk, routed on its
+  double-width rule, is faster than they price it and unevenly so, and the routed taps' register
+  means spread from 846 to 905 ps.
+* ``flow/top/clock_rebalance.tcl`` now reads each tap's registers on the extracted top and adds
+  padding buffers at its input where they are early, or takes the tree's padding off where
+  they are late (18.2 ps a buffer on the routed top); 33 buffers moved, and the taps came to
+  849 to 866 ps against the target of 857.6 ps.
+* A repair of every limit with the case on ``scan_en`` and ``test_mode`` lifted, tried in the
+  ECO, rebuilt functional nets as well and left setup at -353.4 ps; it was dropped. Only the
+  drivers of those two nets' trees are now sized (``flow/top/case_limits.tcl``, 29 sizings in
+  7 rounds), and the trees are kept by dont_touch: run I's repair had brought 83 pins past the
+  limits and left the enable's nets at up to 498 ps with the case lifted.
+* Sign-off timing of run J (``signoff run signoff/fxagg.toml --only slack,electrical,clocks``,
+  stopped before its clocks check ended): setup -57.7 ps at SS (``u_config.middle_addr[1]`` to
+  ``u_config.far_addr[1]``, 90 ends, TNS -1.349 ns), hold -4.7 ps at FF at one end
+  (``u_north_chain.g_node[0].u_offer.in_ready`` into ``u_slice0/bk_ready``), the shift mode's
+  hold the same (the scan inputs' -76.2 ps of run G is gone), and 17 pins over the 320 ps slew
+  limit at SS, the worst ``_48905_/A`` at 400 ps, which the flow's extraction read at 218 ps:
+  both extractions give that net 2.94 kohm, sign-off 11% more capacitance, and sign-off's slews
+  on such long nets came out up to 1.8 times the flow's. Run K's slew limit of 200 ps for the
+  routed repair left 18 pins over it, the same nets among them, which the repair did not mend.
+* The worst setup path of run J launches from the south_1 tap (868 ps late) and is captured on
+  the north_0 tap (738 ps early): the two branches part at the clock root, so the 5% early and
+  late derates on about 850 ps of clock cost about 85 ps with 5.6 ps of credit, and the data
+  crosses the die through five buffers.
+
+Own checks of run L
+~~~~~~~~~~~~~~~~~~~
+
+On run L's final databases and netlists, with the slice of d1b94e9: flat timing (``make
+top-flat TOP_BUILD=build/fxagg_L``) gives setup -60.8 ps at SS and hold +5.5 ps at SS in func
+and bist, shift setup +4,071.7 ps; hold at FF misses only at four output ports (``fil_ready``
+-49.8 ps, ``lad_ready``, ``bk1_data[0]``, ``bk0_data[219]``), whose budgets the flat session
+counts from the mean arrival of all registers, the slices' included. The flat clock network's
+insertion is 948.7 ps at SS and 626.3 ps at FF, the skew across slices 12.8 and 11.6 ps.
+``make eqcheck-top`` on the final database proves it equal to the RTL; the four-state reset,
+the shift through all 20 chains (125,314 flops) and the BIST run pass at gate level; SLVT is
+0% of 79,027 cells and the widest channel 12.0 um. The slice's final database of d1b94e9
+passes ``make eqcheck-slice``, its gate-level reset, scan (13,613 flops) and BIST runs, and
+holds 23.7% SLVT of 97,291 cells.
+
+The wells item at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off fails its wells item with 5,200 n-wells that reach no tap, in run G and in
+run L alike, naming the same five places (866.082,332.19 um and on). They lie inside the north
+row's slices, 96.39 and 194.13 um above a slice's origin: the first two in n-well strips from
+19.9 to 85.4 um and from 123.4 to 188.8 um of the slice, the last in a strip across the whole
+slice. The top's GDS holds the slice cell with its 4,218 tap cells, and the slice's own
+sign-off passes wells on that GDS file (0 of 686 n-wells); the top's lvs check notes that it
+traced the slice to its pins and did not check it inside. The item thus counts the slice's
+n-wells but not its taps, and its row in ``signoff/pending`` starts with ``tool:``.
+
+``flow/check_wells.py`` stands in: it merges the n-well layer over the whole hierarchy and
+requires each well to touch the n-well of a tap cell at any depth. On run L's GDS all 7,078
+n-wells reach one of 44,695 tap cells; on the slice's GDS all 686 reach one of 4,218. On a copy
+of the slice's GDS with the 2,109 tap cells of its west half removed it fails: 329 of 695
+n-wells reach no tap.
+
+Full sign-off of run L
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fxagg.toml -j 4 --record -D top=build/fxagg_L -D
+layout=build/fxagg_L/final.def -D slice_views=build/fxagg_slice/views`` (signoff 1.6d) ran on run
+L's layout, built again from 016382a on a new machine, from a worktree at commit b448bfc, whose
+configuration includes the bump array as the drop check's sources. The slice's own sign-off of
+the same GDS ran beside it from the same worktree and passed (runs/slice_ir.rst). An earlier
+full sign-off of the same layout, from a configuration without the bumps, had given the same
+figures but for the drop (14%, fed from the die's edges). The checks in the order they ended,
+in 12,210 s:
+
+::
+
+    PASS  lock, size, structure, design, rtl, bench (15 of 15), equiv, coverage, placement,
+          gatesim (22 of 22)                                                   by 1,370 s
+    OPEN  lvs          6 of 7 items passed, 1880 s
+            fail wells: 5200 n-wells reach no tap (fill every row): 866.082,332.19 um, ...
+    PASS  mutants, crossings, power (4 of 4, each slice at the 108.2 mW of its own run), grid,
+          parasitics
+    OPEN  electrical   10 of 19 items passed, 5013 s
+            fail slew/func/SS: 12 pins over; worst _48905_/A 0.3832 ns (at most 0.32)
+    OPEN  slack        49 of 54 items passed, 5017 s
+            fail setup/func/SS: -0.075448 ns, u_config.middle_addr[1] to u_config.far_addr[31];
+                 42 of 35645 endpoints miss, by 0.6628 ns in all (bist the same)
+            fail hold/func/FF: -0.015123 ns, u_config.far_addr[7] to u_slice0/cfg_addr[7];
+                 6 of 35656 endpoints miss, by 0.02903 ns in all (shift and bist the same)
+    PASS  corners, macros, exceptions
+    OPEN  clocks       18 of 24 items passed, 6768 s
+            fail port_skew/func/SS/clk: 0.10365 ns (at most 0.04165),
+                 u_fill.u_port.port_data[20] at 0.7093, mean 0.813; 233 of 691 port registers over
+            (TT 233, FF 334 of 691; bist the same)
+    PASS  constrained, sdc
+    OPEN  ir           0 of 2 items passed, 7079 s
+            fail drop/VDD: 5.104 % (at most 1.9), 35.7 mV at u_slice6 (597.672, 123.136)
+            fail drop/VSS: 5.381 % (at most 1.9), 37.7 mV at u_slice2 (597.672, 336.08)
+            note: static, with ideal supplies: VDD at the 860 points of power.sources; VSS at the 850
+    PASS  routing      5 of 5 items passed, 7893 s
+    OPEN  drc          3 of 5 items passed, 12210 s
+            fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (126.72, 405.30)
+            fail rule/M4.W.3: 2252 of 'M4 vertical width may not be an even integer multiple of its
+                 minimum width' at (457.63, 419.11)
+            note: the deck ran on 874 of the die's 4370 windows; --seed draws others
+    PASS  levels, goals
+    SIGNOFF OPEN fxagg (not signed off): 23 passed; open: ir, drc, lvs, slack, clocks,
+          electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failing item stands on a row of ``signoff/pending``, so the verdict is OPEN, not PASS.
+The figures of timing, slew, port skew and wells equal those of the earlier run to the last
+digit. What the failures show:
+
+* Slack: setup misses at 42 ends by 75.4 ps at worst; hold at FF misses at 6 ends, into slice
+  pins, by 15.1 ps at worst, in every mode. The flow's extraction read setup at -40.1 ps and
+  hold as met.
+* Electrical: the slews that sign-off reads on long repeated nets, 1.8 times the flow's, as
+  above; 12 pins.
+* Clocks: the check holds each register on a port path to 5% of the period (41.65 ps) from the
+  mean arrival. The routed balance evens each tap's mean, but within a tap the registers spread
+  over their leaf trees and the clock gates' branches, and 233 of the 691 port registers lie
+  further off (``u_fill.u_port.port_data[20]`` at 709.3 ps against 813.0 ps). The flow has no
+  step that aims the port registers at the mean.
+* Ir: the worst points are at the middle of a slice, x 597.672 um. The check's current table
+  (``ir/VDD.current.csv``) shows each slice's current entering the middle of each of its M6
+  supply pins, up to 10 mA into one node of a 208 um strap, and leaving through the nearest
+  M6-to-M7 vias. The project's grid script (``flow/top/grid_drop.tcl``) run in OpenROAD's
+  solver on the database that the check built, with the check's resistances and the same loads
+  and bumps, read 5.171% and 5.423% (36.2 and 38.0 mV), within 0.07 points of the check; run in
+  the router's solver on the same DEF with the same resistances it read 1.149% and 1.167% (8.05
+  and 8.17 mV). With the slices' loads set to zero the top's own cells read 10.90 mV in
+  OpenROAD's solver and 4.21 mV in the router's. The four-fold gap that the earlier record
+  could not place thus lies in the solvers, not in the grid, the loads or the resistances;
+  ``make ir-budget-signoff-solver`` now states the budget in the sign-off's solver as well
+  (runs/peak_power.rst).
+* Lvs: the wells item, tried again with signoff 1.6d: the same 5,200 n-wells, as above; its
+  row in ``signoff/pending`` starts with ``tool:``.
+* Drc: every one of the 2,294 markers lies inside the outline of a credit memory
+  (``fakeram7_128x64``) in a slice copy, 841 in the north row and 1,453 in the south, none in the
+  top's own wiring (the earlier record placed them there without tracing them; that was wrong).
+  The first M4.W.3 marker sits on a ``via4_5_216_96_2_1_250_58`` of the slice's GDS, the via
+  that joins the credit memory's own M5 straps (0.216 um wide) to the memory's M4 supply rails:
+  its M4 is 0.216 by 0.096 um, and the kit's LEF draws those rails 0.096 um tall, four times the
+  minimum, which M4.W.3 forbids; the slice holds 1,232 of these vias and 112 of
+  ``VIA45_1_3_58_58``, also 0.096 um tall. The M4.S.2 markers lie at the memory's west edge,
+  where signal wires end 24 nm from such a via. The ladder memories' vias
+  (``VIA45_1_2_58_58``, 0.024 um of M4) draw none. The slice's own sign-off passes its DRC on 84
+  sampled windows of its 420, none of which holds those vias; in the one window that reaches
+  into a credit memory, the black boxes' 96 nm pin rails drew no marker. A trial build of the
+  slice with ``add_pdn_connect ... -fixed_vias {VIA45}`` for the credit grid drew 1,345
+  ``VIA45_1_3_58_58`` with the same 96 nm M4, and its routing came out different enough that the
+  routed scan enable missed the slew limit at one clock gate (330.9 ps against 320), so the
+  trial was dropped. The markers need vias whose M4 is an odd multiple of 24 nm across, or
+  memory rails that are; no such change is made yet.
+* Levels passed: the slice's own sign-off of the same GDS passed. The 18 figures of the run are
+  in ``runs/signoff.csv``.
