@@ -371,7 +371,11 @@ FLOW_THREADS=4``) came out as at 8a4e015 once more, and run L built again from 0
 (``make top-final TOP_BUILD=build/fxagg_L``, the same thread counts, 7.4 minutes) came out
 figure for figure: after the ECO setup -40.1 ps (TNS -526.2 ps) at SS, hold +27.3 ps at SS and
 +3.6 ps at FF; its flat timing gave again 626.3 ps of insertion and 11.6 ps of skew across
-slices at FF, and hold -49.8 ps at the output ports at FF.
+slices at FF, and hold -49.8 ps at the output ports at FF. On that build ``make eqcheck-top``
+proved the final database equal to the RTL again, the gate-level reset, scan (all 20 chains)
+and BIST runs passed, SLVT stood at 0% of 79,027 cells, the widest channel at 12.0 um, and
+``flow/check_wells.py`` found all 7,078 n-wells of the top's GDS and all 686 of the slice's
+reaching a tap.
 
 ====== ============================================================== =========
 Run    What changed                                                   commit
