@@ -67,3 +67,7 @@ max = 32
 [[goal]]
 figure = "bench_fill_visible_latency"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 428482
