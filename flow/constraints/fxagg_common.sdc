@@ -26,7 +26,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_case_analysis $test_value [get_ports {test_mode scan_en}]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# a block's timing views are written without the driving cell, which would be counted into every arc
+if {![info exists abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets against the mean clock arrival at the registers
