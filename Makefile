@@ -10,6 +10,7 @@ all: test
 -include tools/flow_top.mk
 -include tools/gatesim.mk
 -include tools/eqcheck.mk
+-include tools/handoff.mk
 
 # function, at both levels; the slice is tested where it stands in the top's bench
 bench: bench-slice bench-top
