@@ -73,8 +73,9 @@ handoff-top:
 	cd $(HANDOFF_TOP_OUT) && sha256sum fxagg.lef fxagg_slow.lib fxagg_typical.lib fxagg_fast.lib fxagg_*.spef \
 	  fxagg_func.sdc fxagg_shift.sdc fxagg_bist.sdc clock_slow.rpt clock_typical.rpt clock_fast.rpt >> manifest.sha256 && sha256sum -c --quiet manifest.sha256
 
-# Every file is read back: digests and sizes, each GDS by KLayout, and the rest in one OpenROAD
-# session, with the top linked over the slice's netlist.
+# Every file is read back: digests and sizes, the slice's views against those the top was signed
+# off on, each GDS by KLayout, and the rest in one OpenROAD session, with the top linked over the
+# slice's netlist.
 HANDOFF_CHECK_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef \
@@ -87,6 +88,9 @@ handoff-check:
 	    test -s $$file || { echo "handoff check: $$design/$$file is empty"; exit 1; }; \
 	  done; \
 	done
+	cd $(HANDOFF_SLICE_VIEWS) && for view in $(HANDOFF_SLICE_VIEW_FILES); do \
+	  grep -x ".\{64\}  $$view" $(HANDOFF_SLICE_OUT)/manifest.sha256; \
+	done | sha256sum -c --quiet
 	$(PYTHON) flow/handoff/gds_top.py $(HANDOFF_SLICE_OUT)/fxagg_slice.gds fxagg_slice
 	$(PYTHON) flow/handoff/gds_top.py $(HANDOFF_TOP_OUT)/fxagg.gds fxagg fxagg_slice
 	@echo "handoff: read_back.tcl > $(abspath $(HANDOFF_OUT))/read_back.log"
