@@ -188,7 +188,7 @@ Note the following about the views:
 - The SDC files carry no ``set_units``: times are in ps and loads in fF, the kit's units. Their port delays name a reference register, which is the slow corner's choice. Sign-off chooses one again at every corner.
 - The top's Liberty times the slices by their views, as the top's sign-off does. It leaves out the exceptions given with ``-to``, among them the false setup paths to ``scan_out`` in ``func`` and the bounds between ``clk`` and ``hclk``, so those paths are timed as ordinary ones.
 - The SRAM macros have typical timing views only, with a 10% derate, and no layout in the kit: their cells in both GDS files are empty, so the GDS is not complete for manufacture.
-- ``make handoff`` checks each file: the copies against their sources' digests, every file for size, each GDS for its top cell (and the top's for the slice's layout), and the LEF, Liberty, netlists, SPEF and the top's SDC in one OpenROAD session, with the top linked over the slice's netlist and the slice's SPEF read into one copy. The slice's SDC files are not read back.
+- ``make handoff`` checks each file: the copies against their sources' digests, the slice's views once more against the folder that the top's sign-off reads, every file for size, each GDS for its top cell (and the top's for the slice's layout), and the LEF, Liberty, netlists, SPEF and the top's SDC in one OpenROAD session, with the top linked over the slice's netlist and the slice's SPEF read into one copy. The slice's SDC files are not read back.
 
 Open items
 ==========
