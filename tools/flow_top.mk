@@ -13,11 +13,12 @@ TOP_LIBS := $(TOP_PLATFORM)/lib/NLDM
 
 # Each stage keeps a digest of its inputs and runs again only when that digest changes.
 # The digest file is rewritten only when its text differs, so make sees a content change
-# as a newer file and nothing else.
+# as a newer file and nothing else. The new text goes to a file named by the shell's process,
+# because CI's lanes read the same digests at the same time.
 define top_digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis: the top's RTL only, the slice as a black box from its Liberty
@@ -192,7 +193,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb
 
 top-early: $(TOP_BUILD)/placed.odb
-	signoff run signoff/fxagg.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early
+	signoff run signoff/fxagg.toml --early $(TOP_BUILD)/placed.def -D top=$(TOP_BUILD) \
+	  -D slice_views=$(FXAGG_SLICE_VIEWS) --out $(TOP_BUILD)/early
 
 # static drop of the top's grid from the bumps, at estimated loads
 TOP_TYPICAL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(TOP_LIBS)/asap7sc7p5t_*_RVT_TT_nldm_*.lib*)) \
