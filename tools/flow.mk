@@ -81,8 +81,10 @@ slice-place: slice-floorplan
 	$(call stage,slice-place,$(SLICE_STAMPS)/place,$(SLICE_STAMPS)/floorplan flow/slice/pins.tcl flow/slice/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/3_place.def, \
 	  $(SLICE_ORFS) do-place)
 
+EARLY_JOBS ?= $(FLOW_THREADS)
+
 slice-early: slice-place
-	signoff run signoff/fxagg_slice.toml -j $(FLOW_THREADS) --early $(SLICE_RESULTS)/3_place.def --out $(abspath $(BUILD))/signoff/fxagg_slice.early
+	signoff run signoff/fxagg_slice.toml -j $(EARLY_JOBS) --early $(SLICE_RESULTS)/3_place.def --out $(abspath $(BUILD))/signoff/fxagg_slice.early
 
 slice-check: slice-place
 	python3 flow/check_floorplan.py slice $(SLICE_RESULTS)/3_place.def --config flow/slice/config.mk
