@@ -2,7 +2,8 @@ BUILD ?= build
 PYTHON ?= python3
 
 .PHONY: all test ci bench bench-slice bench-top mutants mutants-slice mutants-top model cases model-test \
-  flow-ci slice-slack slice-legal slice-layout top-check top-slack top-legal top-layout pictures
+  flow-ci slice-slack slice-legal slice-layout slice-route-check top-check top-slack top-legal top-layout \
+  top-route-check pictures
 
 all: test
 
@@ -52,13 +53,13 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi
 
-# layout at full size, as far as it goes, with its own checks
+# layout at full size, with its own checks
 slice-slack: slice-place
 	$(PYTHON) flow/check_slack.py fxagg_slice place $(SLICE_REPORTS)/3_place_timing.rpt
 
 top-check: top-place
 	$(PYTHON) flow/check_floorplan.py top $(TOP_BUILD)/placed.def --config flow/top/config.mk \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(SLICE_VIEWS)/fxagg_slice.lef
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --lef $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
 
 top-slack: top-place
 	$(PYTHON) flow/check_slack.py fxagg place $(TOP_BUILD)/place_timing.rpt
@@ -68,7 +69,8 @@ slice-legal: slice-place
 	signoff run signoff/fxagg_slice.toml --only macros,grid -D layout=$(SLICE_RESULTS)/3_place.def --out $(BUILD)/signoff/fxagg_slice.placed
 
 top-legal: top-place
-	signoff run signoff/fxagg.toml --only macros,grid -D layout=$(abspath $(TOP_BUILD))/placed.def --out $(BUILD)/signoff/fxagg.placed
+	signoff run signoff/fxagg.toml --only macros,grid -D layout=$(abspath $(TOP_BUILD))/placed.def \
+	  -D top=$(TOP_BUILD) -D slice_views=$(FXAGG_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg.placed
 
 # SLVT share, slice utilization and the top's channels, which sign-off does not judge
 LAYOUT_LEFS = $(addprefix --lef ,$(PICTURE_LEFS))
@@ -77,15 +79,79 @@ slice-layout: slice-place
 	$(PYTHON) flow/check_layout.py slvt,utilization $(SLICE_RESULTS)/3_place.def $(LAYOUT_LEFS)
 
 top-layout: top-place
-	$(PYTHON) flow/check_layout.py slvt,channels $(TOP_BUILD)/placed.def $(LAYOUT_LEFS) --lef $(SLICE_VIEWS)/fxagg_slice.lef
+	$(PYTHON) flow/check_layout.py slvt,channels $(TOP_BUILD)/placed.def $(LAYOUT_LEFS) --lef $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
 
-# the top reads the slice's abstract, so the slice goes first
-flow-ci: slice-check slice-slack slice-legal slice-layout slice-early slice-abstract \
-  top-check top-slack top-legal top-layout top-early
+# router violations and opens, and the routed slack at both corners
+slice-route-check: slice-final
+	$(PYTHON) flow/check_route.py fxagg_slice $(SLICE_LOGS)/5_2_route.log $(SLICE_LOGS)/6_1_fill.log
+
+TOP_LOGS = $(TOP_ORFS)/logs/asap7/fxagg/base
+
+top-route-check: top-final
+	$(PYTHON) flow/check_route.py fxagg $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/6_1_fill.log
 
 test: model-test bench
 
-ci: model-test bench mutants coverage flow-ci eqcheck gatesim
+# CI runs in lanes side by side. Each lane is a make of its own with one job at a time, because the
+# stock flow's steps are not safe under a parallel make, and starts once the lanes whose results
+# it reads have ended. The top is placed and routed on the routed slice's views, as in make
+# signoff. Every lane gets the same thread counts, which the stages' digests include. The layout
+# takes CI_THREADS and the function lane 4; the checks beside the routing run on one.
+CI_THREADS ?= 3
+CI_LANES ?= 6
+CI_VARS = FLOW_THREADS=$(CI_THREADS) TOP_CORES=$(CI_THREADS) TOP_ROUTE_CORES=$(CI_THREADS) \
+  FXAGG_SLICE_VIEWS=$(SLICE_ROUTED_VIEWS) SLICE_GDS=$(SLICE_WORK)/final.gds
+CI_SLICE_NETLIST = EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb GATE_SLICE_NETLIST=$(SLICE_WORK)/final.v \
+  EQCHECK_THREADS=1
+CI_TOP_NETLIST = EQCHECK_TOP_DB=$(TOP_RESULTS)/6_final.odb GATE_SLICE_NETLIST=$(SLICE_WORK)/final.v \
+  GATE_TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v
+
+define ci_lane
+	@start=$$(date +%s); $(MAKE) -j1 --no-print-directory $(CI_VARS) $(1); status=$$?; \
+	echo "$@: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
+
+.PHONY: ci-lanes ci-function ci-slice-place ci-slice-placed ci-slice-route ci-slice-netlist \
+  ci-top-place ci-top-placed ci-top-route ci-top-netlist ci-gatesim-cells
+
+ci:
+	$(MAKE) --no-print-directory -k -j$(CI_LANES) --output-sync=recurse ci-lanes
+
+ci-lanes: ci-function flow-ci ci-slice-netlist ci-top-netlist
+
+flow-ci: ci-slice-placed ci-slice-route ci-top-placed ci-top-route
+
+ci-function:
+	$(call ci_lane,model-test bench mutants coverage)
+
+ci-slice-place:
+	$(call ci_lane,slice-place)
+
+ci-slice-placed: ci-slice-place
+	$(call ci_lane,slice-check slice-slack slice-legal slice-layout slice-early EARLY_JOBS=1)
+
+ci-slice-route: ci-slice-place
+	$(call ci_lane,slice-views slice-route-check)
+
+ci-top-place: ci-slice-route
+	$(call ci_lane,top-place)
+
+ci-top-placed: ci-top-place
+	$(call ci_lane,top-check top-slack top-legal top-layout top-early)
+
+ci-top-route: ci-top-place
+	$(call ci_lane,top-final top-route-check)
+
+# equivalence and gate-level runs on the final netlists; the kit's cell models are copied once,
+# before the two lanes that read them
+ci-gatesim-cells:
+	$(call ci_lane,$(GATESIM)/cells/stamp)
+
+ci-slice-netlist: ci-slice-route ci-gatesim-cells
+	$(call ci_lane,eqcheck-slice gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice $(CI_SLICE_NETLIST))
+
+ci-top-netlist: ci-top-route ci-gatesim-cells
+	$(call ci_lane,eqcheck-top gatesim-reset-top gatesim-scan-top gatesim-bist-top $(CI_TOP_NETLIST))
 
 # The sign-off build: both levels from the RTL to GDS, the sign-off command at each level in
 # every mode and corner, and the project's own checks on the final netlists. The top is built
