@@ -25,7 +25,11 @@ Function and placement rows come from `make ci` on a clean checkout of commit 01
 minutes); the other rows name their run record in [runs/](runs/README.rst) and the commit it
 was run at. The commits after 016382a add the drop budget in the sign-off's solver and run both
 budgets in `make signoff`, and change the pending list, the run records and the documents;
-`make ci` passed again on a clean checkout of 5ac2035 (38.6 minutes).
+`make ci` passed again on a clean checkout of 5ac2035 (38.6 minutes). From f0a1b99 on, `make ci`
+routes both levels and places the top on the routed slice's views. It passed on a clean checkout
+of f0a1b99 in 24.7 minutes, with the routed figures of the slice at d1b94e9 and of run L (slice
+setup +8.7 ps at SS and hold +9.1 ps at FF, top -40.1 ps and +3.6 ps, no router violation at
+either level), and the top placed at +30.3 ps.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -127,7 +131,7 @@ with its figure. The project's own checks beside the command are listed in
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests and cases, the testbench, mutants and coverage at both levels through the sign-off command, both levels synthesized and placed at full size with their floorplan, slack, macro, grid, SLVT and channel checks and early sign-off, equivalence of both levels' netlists, and the gate-level simulations |
+| `make ci` | the test command: model tests and cases, the testbench, mutants and coverage at both levels through the sign-off command; both levels at full size through detailed routing, the top placed and routed on the routed slice's views as in `make signoff`, with the floorplan, slack, macro, grid, SLVT and channel checks and early sign-off on each placed level, and on each routed level the router's violations and opens and the setup and hold at both corners (`flow/check_route.py`); equivalence of both levels' synthesized and final netlists, and the gate-level simulations of the final ones. Negative slack fails unless signoff/pending lists it. Independent steps run side by side, the layout on `CI_THREADS` (3) threads |
 | `make signoff` | both levels to GDS, the full sign-off of each, and the project's own checks on the final netlists and GDS (equivalence, gate-level runs, SLVT, channels, n-well taps, flat timing) |
 | `make model` | the Murphi models of the credit buffer (installs the `rumur` package; outside CI) |
 | `make cases` | regenerates tests/cases from the reference model |
