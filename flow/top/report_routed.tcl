@@ -12,6 +12,72 @@ source $::env(TOP_FUNC_SDC)
 source $::env(TOP_PORT_HOLD_MARGIN_TCL)
 set_propagated_clock [all_clocks]
 
+# slice pins' hold margin
+# The sign-off's extraction reads the clock trunk to the slices' clock pins slower than the
+# flow's, so hold into a slice pin reads worse there. A pin's hold uncertainty replaces the
+# clock's own 8 ps, so the margin is added to it.
+if {[info exists ::env(TOP_SLICE_HOLD_MARGIN)]} {
+  set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fxagg_slice"] -filter "name == clk"]
+  set_clock_uncertainty -hold [expr {8 + $::env(TOP_SLICE_HOLD_MARGIN)}] $slice_clock_pins
+  puts [format "slice pin hold margin: %s ps at %d clock pins" $::env(TOP_SLICE_HOLD_MARGIN) [llength $slice_clock_pins]]
+}
+
+# output ports against the reference register
+# This session times an output's budget from the reference register's early clock arrival for
+# setup and its late one for hold, where the sign-off's timer takes the late one for setup and
+# the early one for hold (run L, fil_ready: setup 23.9 ps here and 146.4 ps in sign-off at SS,
+# hold 3.6 and 58.7 ps at FF). The outputs' setup budgets are eased by the reference's spread
+# between early and late arrival at the slow corner, so that the repair sees the sign-off's
+# setup there.
+set reference [lindex $core end]
+with_output_to_variable text [list report_arrival -scene slow -digits 6 $reference]
+if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} {
+  error "output setup: no arrival at [get_full_name $reference]"
+}
+set reference_spread [expr {$late - $early}]
+set_output_delay {*}$core -max [expr {$ladder_budget - $reference_spread}] [get_ports lad_ready]
+set_output_delay {*}$core -max [expr {$fill_budget - $reference_spread}] [get_ports fil_ready]
+set_output_delay {*}$core -max [expr {$book_budget - $reference_spread}] $book_out
+puts [format "output setup: budgets eased by %.1f ps" $reference_spread]
+
+# Flat timing counts the port budgets from the mean arrival of every register, the slices' own
+# included, where this session counts from the top's registers alone. At the fast corner the
+# slices' registers sit later than the top's, so the outputs' hold is repaired against that
+# mean: the slices' registers count as their clock pin's arrival plus the slice's own mean
+# insertion (clock_CORNER.rpt of the slice views). Flat timing also read the book outputs'
+# launch clocks earlier than this session, by TOP_OUTPUT_HOLD_LAUNCH.
+if {[info exists ::env(TOP_OUTPUT_HOLD_ALL_REGISTERS)]} {
+  set slice_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fxagg_slice"] -filter "name == clk"]
+  set output_hold_margin 0.0
+  dict for {corner latencies} [::clock_arrival::sinks clk] {
+    set channel [open $::env(FXAGG_SLICE_VIEWS)/clock_$corner.rpt]
+    set text [read $channel]
+    close $channel
+    if {![regexp {registers (\d+)\s+insertion mean ([0-9.]+)} $text -> slice_registers slice_insertion]} {
+      error "output hold: no insertion in clock_$corner.rpt"
+    }
+    set sum [tcl::mathop::+ {*}[dict values $latencies]]
+    set count [dict size $latencies]
+    foreach pin $slice_clock_pins {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {[scan [string range $text [string first "(clk ^) r " $text]+10 end] %f:%f early late] != 2} {
+        error "output hold: no arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + $slice_registers * (($early + $late) / 2 + $slice_insertion)}]
+      incr count $slice_registers
+    }
+    puts [format "output hold %s: mean of all registers %.1f ps, reference %.1f ps" $corner \
+      [expr {$sum / $count}] [dict get $latencies $reference]]
+    set output_hold_margin [expr {max($output_hold_margin, $sum / $count - [dict get $latencies $reference])}]
+  }
+  set west_outputs [concat [get_ports {lad_ready fil_ready}] $core_chain_out]
+  set_output_delay {*}$core -min [expr {-$output_hold_margin}] $west_outputs
+  set book_hold_margin [expr {$output_hold_margin + $::env(TOP_OUTPUT_HOLD_LAUNCH)}]
+  set_output_delay {*}$core -min [expr {-$book_hold_margin}] $book_out
+  puts [format "output hold margin: %.1f ps on %d outputs, %.1f ps on %d book outputs" $output_hold_margin \
+    [llength $west_outputs] $book_hold_margin [llength $book_out]]
+}
+
 foreach corner $::env(CORNERS) {
   puts [format "routed %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
