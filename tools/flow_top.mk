@@ -142,12 +142,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist and SPEF,
 # and the GDS merge streams them with the cells' and the slice's layouts.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/route.odb $(TOP_ROUTE_CONFIG) tools/hooks/top_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/clock_rebalance.tcl flow/top/case_limits.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD))
+	$(call top_digest,$(TOP_BUILD)/route.odb $(TOP_ROUTE_CONFIG) tools/hooks/top_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/clock_rebalance.tcl flow/top/case_limits.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD) $(TOP_SLICE_HOLD_MARGIN) $(TOP_ECO_WIRE_SLEW) $(TOP_ECO_WIRE_SPAN) $(TOP_OUTPUT_HOLD_LAUNCH))
+
+# The sign-off's extraction lumps a long wire's coupling at its far end, so it reads the trunk
+# to the slices' clock pins and the nets that cross a slice slower than the router does: on
+# run L, hold into slice pins up to 29.4 ps worse at FF, and slews up to 1.88 times the
+# router's. The repair takes 30 ps more hold at the slice pins, and nets that cross a slice
+# (199.8 um tall; every such net of run L spanned 206 to 221 um) and whose loads the router
+# reads over 320 / 1.88 = 170 ps are spaced wider. Flat timing read the book outputs' launch
+# clocks 23.7 ps earlier than the routed top's own session.
+TOP_SLICE_HOLD_MARGIN ?= 30
+TOP_ECO_WIRE_SLEW ?= 170
+TOP_ECO_WIRE_SPAN ?= 190
+TOP_OUTPUT_HOLD_LAUNCH ?= 24
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/top_eco.tcl \
-	  TOP_ROUTED_REPORT_TCL=$(CURDIR)/flow/top/report_routed.tcl do-6_1_fill do-6_1_fill.sdc
+	  TOP_ROUTED_REPORT_TCL=$(CURDIR)/flow/top/report_routed.tcl \
+	  TOP_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) \
+	  TOP_OUTPUT_HOLD_ALL_REGISTERS=1 TOP_OUTPUT_HOLD_LAUNCH=$(TOP_OUTPUT_HOLD_LAUNCH) \
+	  do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(SLICE_GDS)
