@@ -158,13 +158,17 @@ Figure in OpenROAD's solver (%)              Run L (VDD/VSS) New (VDD/VSS)   Lim
 ============================================ =============== =============== =====
 Top grid to the slices, 1.0 times            5.171 / 5.423   1.871 / 1.971   1.9
 Top's own cells, 1.0 times                   --              1.810 / 1.940   1.9
-Top grid to the slices, 1.25 times           6.438 / 6.755   2.339 / 2.464
-Top grid plus the slice's own, 1.25 times    6.969 / 7.308   2.870 / 3.017   3.0
+Top grid to the slices, 1.25 times           6.438 / 6.755   2.331 / 2.458
+Top grid plus the slice's own, 1.25 times    6.969 / 7.308   2.862 / 3.011   3.0
 ============================================ =============== =============== =====
 
-The new grid's figures at 1.25 times are the 1.0 times figures scaled, since the drop of the
-solver's resistive network grows with its currents. Run L's figures are those of
-runs/peak_power.rst, section "The budget in the sign-off's drop
+At 1.25 times, ``make ir-budget-signoff-solver`` on the same DEF and inputs gave::
+
+    VDD: top grid 2.331% to u_slice2 + slice 0.531% (1.25 x 0.4246% at _106890_) = 2.862%, top's own cells 2.185%, limit 3%: met
+    VSS: top grid 2.458% to u_slice2 + slice 0.553% (1.25 x 0.4424% at clkbuf_leaf_9__014913_) = 3.011%, top's own cells 2.338%, limit 3%: missed
+    ir budget: FAIL, VSS over 3%
+
+Run L's figures are those of runs/peak_power.rst, section "The budget in the sign-off's drop
 solver". The slice's own drop is that of its sign-off with pins at 10.8 um (0.425% and
 0.442%, times 1.25). The worst points are now at the middle of ``u_slice2`` and at the clock
 buffers in the middle channel just below it (y = 230 um), both on the slice column that lies
@@ -177,7 +181,8 @@ Not checked
   from the grid-only design and from run L's final DEF with its grid rebuilt, whose signal
   wires overlap the new M7 straps.
 - VSS misses 1.9% by 0.05 points in the grid-only solve and by 0.07 points at the slices
-  (0.04 at the top's own cells) on the whole design.
+  (0.04 at the top's own cells) on the whole design, and the two-level budget at 1.25 times
+  by 0.011 points. The slice's own drop with pins at 5.4 um, likely lower, was not measured.
 - The slice with pins at 5.4 um was not built. Its routing and timing, and its own drop, are
   for its own run.
 - The solver's model of a slice (one node per pin) decides where the M7 pair sits. A slice
