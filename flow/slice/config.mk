@@ -28,6 +28,7 @@ export MACRO_PLACEMENT_TCL = flow/slice/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/slice/pdn.tcl
+export CREDIT_VIAS_TCL = flow/slice/credit_vias.tcl
 export SCAN_SWAP_TCL = flow/slice/scan_swap.tcl
 
 # placement

@@ -67,14 +67,16 @@ add_pdn_connect -grid ladder -layers {M4 M5}
 # each macro at the middle of its M4 rails; with straps at 2.7 um from 1.2 um in, the nearest
 # stood 1.1 and 1.6 um from there, and the macro dropped 3.8 mV (0.55%) against 2.8 mV at the
 # worst cell. The straps are now 0.216 um wide, twice the vias to M6 and half the strap
-# resistance, at the same pitch, and placed so that a VDD strap runs over the macro's middle.
+# resistance, at the same pitch, and a VSS strap is centred over the macro's middle with its
+# VDD strap 0.288 um east. The first strap then stands 0.128 um clear of the signal pins on
+# the macro's west edge, where it stood 0.020 um off them and its vias broke M4.S.2.
 define_pdn_grid -name credit -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -halo {0.5 0.5 0.5 0.5}
 set credit_width 0.216
 set credit_spacing 0.072
 set credit_master [[ord::get_db] findMaster fakeram7_128x64]
 set credit_middle [expr {[$credit_master getWidth] / 2.0 / $dbu}]
-set credit_offset [expr {$credit_middle - $credit_width / 2 - 3 * $strap_pitch}]
+set credit_offset [expr {$credit_middle - 3 * $strap_pitch}]
 add_pdn_stripe -grid credit -layer M5 -width $credit_width -spacing $credit_spacing \
   -pitch $strap_pitch -offset $credit_offset -number_of_straps 6
 add_pdn_connect -grid credit -layers {M4 M5}
