@@ -66,15 +66,16 @@ slice_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_ORFS = $(call slice_orfs,flow/slice/config.mk) \
   PRE_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/pre_floorplan.tcl \
   POST_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/post_floorplan.tcl \
+  POST_PDN_TCL=$(CURDIR)/tools/hooks/slice_post_pdn.tcl \
   PRE_IO_PLACEMENT_TCL=$(CURDIR)/tools/hooks/pre_io_placement.tcl \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/hooks/post_global_place_skip_io.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
-SLICE_HOOKS = tools/hooks/pre_floorplan.tcl tools/hooks/post_floorplan.tcl tools/hooks/pre_io_placement.tcl \
+SLICE_HOOKS = tools/hooks/pre_floorplan.tcl tools/hooks/post_floorplan.tcl tools/hooks/slice_post_pdn.tcl tools/hooks/pre_io_placement.tcl \
   tools/hooks/post_global_place_skip_io.tcl tools/hooks/post_detail_place.tcl
 
 slice-floorplan: slice-synth
-	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
+	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/credit_vias.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
 	  $(SLICE_ORFS) do-1_synth do-floorplan)
 
 slice-place: slice-floorplan
@@ -151,7 +152,9 @@ slice-final: slice-eco
 	  cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def && \
 	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_WORK)/final.v && \
 	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v && \
-	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds)
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds && \
+	  python3 flow/check_macro_vias.py $(SLICE_WORK)/final.def --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	    --lef $(ASAP7)/lef/fakeram7_128x64.lef --lef $(ASAP7)/lef/fakeram_256x128.lef)
 
 slice-gds: slice-final
 

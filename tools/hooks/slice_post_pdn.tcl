@@ -1,0 +1,1 @@
+source $::env(CREDIT_VIAS_TCL)
