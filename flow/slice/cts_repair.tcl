@@ -114,11 +114,13 @@ detailed_placement
 
 # The constraints hold scan_en by case analysis, so repair passes its buffer tree by, but
 # sign-off holds its slews to the limits all the same (0.42 ns at the SE pins against 0.32
-# at SS). The tree is repaired with the case analysis lifted, keeping a fifth of each limit
-# for the routes to come. The SDC read below sets the case analysis again.
+# at SS). The tree is repaired with the case analysis lifted, keeping a third of the slew
+# limit and a fifth of the capacitance limit for the routes to come. With a fifth of the slew
+# limit, the placement of the credit memories' new vias routed the tree to 349 ps at an SE
+# pin. The SDC read below sets the case analysis again.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
 
 # With no timing on it, later repairs sized that tree down for area until its routed slews
