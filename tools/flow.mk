@@ -117,9 +117,11 @@ slice-abstract: slice-place
 # mean insertion at SS was 305 ps by its own estimate, over the 280 ps that the top allows
 # for; BUFx16f and BUFx24 brought it to 264 ps, and 307 ps once routed. An aim of 70 ps
 # gives 246 ps by estimate. The routed clock pins then came to 47.6 ps at TT for an aim of
-# 60, so 70 leaves them near 56 ps, under the limit of 60.
+# 60, and to 49.6 ps for 70 (47.1 ps in sign-off). The leaves' fanout is bound by that aim
+# (LPN-0154), so 80 ps takes the tree from 586 leaves to 412 and its estimate 23 ps earlier,
+# and leaves the pins under the limit of 60 ps at TT.
 SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 70
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 80
 SLICE_ORFS_ROUTE = $(call slice_orfs,flow/slice/route.mk) \
   PRE_CTS_TCL=$(CURDIR)/tools/hooks/slice_pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/tools/hooks/slice_post_cts.tcl \
