@@ -32,8 +32,9 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 # M5 straps run at 2.7 um over the columns and 3.6 um over the spines. With 10.8 um over the
 # spines the spine cells dropped up to 1.2%, most of it along the rails between straps and
 # along the straps between M6 straps. With 2.7 um there too, global routing ended with 63
-# gcell edges over the reserve and the routed slice missed setup by 66 ps. M6 keeps its
-# 10.8 um pitch, since its straps are the slice pins.
+# gcell edges over the reserve and the routed slice missed setup by 66 ps. The M6 straps
+# are the slice's supply pins, at 5.4 um for the top's grid: its drop solver feeds a slice
+# at the middle of each pin, so more pins carry less current each.
 set strap_pitch 2.7
 foreach column $columns {
   lassign $column left right
@@ -52,7 +53,7 @@ foreach spine $spines {
   add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_pitch \
     -offset $offset -number_of_straps $count
 }
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
