@@ -145,8 +145,9 @@ slice-route: slice-grt
 # which writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist
 # and SPEF, and the GDS merge streams them with the cells' layouts.
 slice-eco: slice-route
-	$(call stage,slice-eco,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/route flow/slice/route.mk tools/hooks/slice_eco.tcl flow/slice/report_routed.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/6_1_fill.odb, \
-	  $(SLICE_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/slice_eco.tcl SLICE_ROUTED_REPORT_TCL=flow/slice/report_routed.tcl do-6_1_fill do-6_1_fill.sdc)
+	$(call stage,slice-eco,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/route flow/slice/route.mk tools/hooks/slice_eco.tcl flow/slice/report_routed.tcl flow/slice/slvt_recover.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/6_1_fill.odb, \
+	  $(SLICE_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/slice_eco.tcl SLICE_ROUTED_REPORT_TCL=flow/slice/report_routed.tcl \
+	    SLICE_SLVT_RECOVER_TCL=flow/slice/slvt_recover.tcl do-6_1_fill do-6_1_fill.sdc)
 
 slice-final: slice-eco
 	$(call stage,slice-final,$(SLICE_STAMPS)/final,$(SLICE_STAMPS)/eco flow/slice/route.mk,$(LAYOUT_VERSION),$(SLICE_WORK)/final.gds, \

@@ -2,6 +2,7 @@
 # extracted parasitics, route the changes and extract again, keeping only rounds that pay
 set ::env(SLICE_ROUTED_SPEF) 5_route.spef
 source $::env(SLICE_ROUTED_REPORT_TCL)
+source $::env(SLICE_SLVT_RECOVER_TCL)
 
 # sign-off extracts afresh, so the repair aims at a few ps of margin on both sides
 set setup_margin 5
