@@ -160,6 +160,11 @@ layout of 09d5e3e, before the M6 pins changed:
     PASS  electrical   19 of 19 items passed, 1398 s
     PASS  slack        54 of 54 items passed, 1399 s
 
+Its worst setup is +18.0 ps at SS and its worst hold +7.5 ps at FF, in the func mode (+21.9
+and +7.5 ps in the full sign-off of d1b94e9). Timed on that run's SS parasitics, the tree's
+mean insertion is 300.1 ps; the same measure on the full sign-off's parasitics of d1b94e9
+gives 328.0 ps, its recorded latency.
+
 Not checked
 -----------
 
