@@ -66,15 +66,16 @@ slice_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_ORFS = $(call slice_orfs,flow/slice/config.mk) \
   PRE_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/pre_floorplan.tcl \
   POST_FLOORPLAN_TCL=$(CURDIR)/tools/hooks/post_floorplan.tcl \
+  POST_PDN_TCL=$(CURDIR)/tools/hooks/slice_post_pdn.tcl \
   PRE_IO_PLACEMENT_TCL=$(CURDIR)/tools/hooks/pre_io_placement.tcl \
   POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/hooks/post_global_place_skip_io.tcl \
   POST_DETAIL_PLACE_TCL=$(CURDIR)/tools/hooks/post_detail_place.tcl
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
-SLICE_HOOKS = tools/hooks/pre_floorplan.tcl tools/hooks/post_floorplan.tcl tools/hooks/pre_io_placement.tcl \
+SLICE_HOOKS = tools/hooks/pre_floorplan.tcl tools/hooks/post_floorplan.tcl tools/hooks/slice_post_pdn.tcl tools/hooks/pre_io_placement.tcl \
   tools/hooks/post_global_place_skip_io.tcl tools/hooks/post_detail_place.tcl
 
 slice-floorplan: slice-synth
-	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
+	$(call stage,slice-floorplan,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SDC) flow/slice/config.mk flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/credit_vias.tcl flow/slice/scan_swap.tcl $(SLICE_HOOKS),$(LAYOUT_VERSION) $(LAYOUT_DONT_USE) $(FLOW_THREADS),$(SLICE_RESULTS)/2_floorplan.odb, \
 	  $(SLICE_ORFS) do-1_synth do-floorplan)
 
 slice-place: slice-floorplan
@@ -118,9 +119,11 @@ slice-abstract: slice-place
 # mean insertion at SS was 305 ps by its own estimate, over the 280 ps that the top allows
 # for; BUFx16f and BUFx24 brought it to 264 ps, and 307 ps once routed. An aim of 70 ps
 # gives 246 ps by estimate. The routed clock pins then came to 47.6 ps at TT for an aim of
-# 60, so 70 leaves them near 56 ps, under the limit of 60.
+# 60, and to 49.6 ps for 70 (47.1 ps in sign-off). The leaves' fanout is bound by that aim
+# (LPN-0154), so 80 ps takes the tree from 586 leaves to 412 and its estimate 23 ps earlier,
+# and leaves the pins under the limit of 60 ps at TT.
 SLICE_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 70
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -max_skew 25 -max_slew 80
 SLICE_ORFS_ROUTE = $(call slice_orfs,flow/slice/route.mk) \
   PRE_CTS_TCL=$(CURDIR)/tools/hooks/slice_pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/tools/hooks/slice_post_cts.tcl \
@@ -144,8 +147,9 @@ slice-route: slice-grt
 # which writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist
 # and SPEF, and the GDS merge streams them with the cells' layouts.
 slice-eco: slice-route
-	$(call stage,slice-eco,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/route flow/slice/route.mk tools/hooks/slice_eco.tcl flow/slice/report_routed.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/6_1_fill.odb, \
-	  $(SLICE_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/slice_eco.tcl SLICE_ROUTED_REPORT_TCL=flow/slice/report_routed.tcl do-6_1_fill do-6_1_fill.sdc)
+	$(call stage,slice-eco,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/route flow/slice/route.mk tools/hooks/slice_eco.tcl flow/slice/report_routed.tcl flow/slice/slvt_recover.tcl,$(LAYOUT_VERSION),$(SLICE_RESULTS)/6_1_fill.odb, \
+	  $(SLICE_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/slice_eco.tcl SLICE_ROUTED_REPORT_TCL=flow/slice/report_routed.tcl \
+	    SLICE_SLVT_RECOVER_TCL=flow/slice/slvt_recover.tcl do-6_1_fill do-6_1_fill.sdc)
 
 slice-final: slice-eco
 	$(call stage,slice-final,$(SLICE_STAMPS)/final,$(SLICE_STAMPS)/eco flow/slice/route.mk,$(LAYOUT_VERSION),$(SLICE_WORK)/final.gds, \
@@ -153,7 +157,9 @@ slice-final: slice-eco
 	  cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def && \
 	  cp $(SLICE_RESULTS)/6_final.v $(SLICE_WORK)/final.v && \
 	  cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_WORK)/synth.v && \
-	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds)
+	  cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds && \
+	  python3 flow/check_macro_vias.py $(SLICE_WORK)/final.def --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	    --lef $(ASAP7)/lef/fakeram7_128x64.lef --lef $(ASAP7)/lef/fakeram_256x128.lef)
 
 slice-gds: slice-final
 

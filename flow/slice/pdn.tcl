@@ -32,8 +32,9 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 # M5 straps run at 2.7 um over the columns and 3.6 um over the spines. With 10.8 um over the
 # spines the spine cells dropped up to 1.2%, most of it along the rails between straps and
 # along the straps between M6 straps. With 2.7 um there too, global routing ended with 63
-# gcell edges over the reserve and the routed slice missed setup by 66 ps. M6 keeps its
-# 10.8 um pitch, since its straps are the slice pins.
+# gcell edges over the reserve and the routed slice missed setup by 66 ps. The M6 straps
+# are the slice's supply pins, at 5.4 um for the top's grid: its drop solver feeds a slice
+# at the middle of each pin, so more pins carry less current each.
 set strap_pitch 2.7
 foreach column $columns {
   lassign $column left right
@@ -52,7 +53,7 @@ foreach spine $spines {
   add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_pitch \
     -offset $offset -number_of_straps $count
 }
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
@@ -67,14 +68,16 @@ add_pdn_connect -grid ladder -layers {M4 M5}
 # each macro at the middle of its M4 rails; with straps at 2.7 um from 1.2 um in, the nearest
 # stood 1.1 and 1.6 um from there, and the macro dropped 3.8 mV (0.55%) against 2.8 mV at the
 # worst cell. The straps are now 0.216 um wide, twice the vias to M6 and half the strap
-# resistance, at the same pitch, and placed so that a VDD strap runs over the macro's middle.
+# resistance, at the same pitch, and a VSS strap is centred over the macro's middle with its
+# VDD strap 0.288 um east. The first strap then stands 0.128 um clear of the signal pins on
+# the macro's west edge, where it stood 0.020 um off them and its vias broke M4.S.2.
 define_pdn_grid -name credit -voltage_domains CORE -macro -cells fakeram7_128x64 \
   -halo {0.5 0.5 0.5 0.5}
 set credit_width 0.216
 set credit_spacing 0.072
 set credit_master [[ord::get_db] findMaster fakeram7_128x64]
 set credit_middle [expr {[$credit_master getWidth] / 2.0 / $dbu}]
-set credit_offset [expr {$credit_middle - $credit_width / 2 - 3 * $strap_pitch}]
+set credit_offset [expr {$credit_middle - 3 * $strap_pitch}]
 add_pdn_stripe -grid credit -layer M5 -width $credit_width -spacing $credit_spacing \
   -pitch $strap_pitch -offset $credit_offset -number_of_straps 6
 add_pdn_connect -grid credit -layers {M4 M5}
