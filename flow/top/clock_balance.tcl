@@ -23,11 +23,11 @@ proc clock_means {taps slice_pins} {
   return $means
 }
 
-# puts count buffers between a buffer and its feeder, beside it
-proc pad_input {name count} {
+# puts count buffers between a cell's clock input and its feeder, beside the cell
+proc pad_input {name count {pin A}} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
-  set input [$inst findITerm A]
+  set input [$inst findITerm $pin]
   set feeder [$input getNet]
   lassign [$inst getLocation] x y
   $input disconnect
@@ -53,11 +53,39 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 set unit 15.0
+
+# A tap's clock gates are padded at their clock inputs up to its latest gate, and no further
+# than the slices' registers, before the taps are balanced on their means: balanced on its mean
+# alone, a tap had left the input ports' registers, on gates with shallow trees, 50 to 90 ps
+# early against the mean clock arrival in sign-off.
+estimate_parasitics -placement
+set target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
+set gate_count 0
+set gate_pads 0
+foreach tap $taps {
+  set gate_means [tap_gate_means $tap]
+  if {[dict size $gate_means] < 2} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $gate_means]]
+  dict for {gate mean} $gate_means {
+    set count [expr {int(round((min($latest, $target) - $mean) / $unit))}]
+    if {$count > 0} {
+      pad_input $gate $count CLK
+      incr gate_count
+      incr gate_pads $count
+    }
+  }
+}
+puts [format "clock balance: %d clock gates padded with %d buffers toward their taps' latest" \
+  $gate_count $gate_pads]
 foreach round {1 2} {
   set means [clock_means $taps $slice_pins]
   set pin_mean [dict get $means slice_pins]
   dict unset means slice_pins
-  set target [expr {max($pin_mean + $slice_insertion, [tcl::mathfunc::max {*}[dict values $means]])}]
+  # A tap already later than the target keeps its place. The slices' trunk is not padded for
+  # it, since that adds to the insertion of every slice.
+  set target [expr {$pin_mean + $slice_insertion}]
   puts [format "clock balance round %d: slice pins %.1f ps, target %.1f ps" $round $pin_mean $target]
 
   set aim [expr {$round == 1 ? 0.8 : 1.0}]
@@ -71,12 +99,6 @@ foreach round {1 2} {
       dict set padded $tap [list $mean $count]
     }
   }
-  set pin_pad [expr {int(floor(($target - $slice_insertion - $pin_mean) * $aim / $unit + $rounding))}]
-  puts [format "  %-20s %7.1f ps, %2d buffers" slice_pins $pin_mean $pin_pad]
-  if {$pin_pad > 0} {
-    pad_input clk_trunk_1 $pin_pad
-  }
-
   # delay per buffer, from the taps padded in the first round
   if {$round == 1 && [dict size $padded] > 0} {
     set after [clock_means [dict keys $padded] $slice_pins]
@@ -98,3 +120,9 @@ dict unset means slice_pins
 puts [format "clock balance: slice pins %.1f ps, registers' tap means %.1f to %.1f ps, aim %.1f ps" \
   $pin_mean [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
   [expr {$pin_mean + $slice_insertion}]]
+set gate_means {}
+foreach tap $taps {
+  lappend gate_means {*}[dict values [tap_gate_means $tap]]
+}
+puts [format "clock balance: clock gates' register means %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$gate_means] [tcl::mathfunc::max {*}$gate_means]]

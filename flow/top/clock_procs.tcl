@@ -12,9 +12,11 @@ proc slice_clock_insertion {} {
   return $insertion
 }
 
-# registers behind a net, through the tree's buffers and the clock gates
-proc clock_sinks {net} {
+# registers and clock gates behind a net, through the tree's buffers, and through the clock
+# gates too unless through_gates is 0
+proc clock_fanout {net {through_gates 1}} {
   set sinks {}
+  set gates {}
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
@@ -26,13 +28,20 @@ proc clock_sinks {net} {
       if {[regexp {^(BUF|INV|CKINV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend gates [$inst getName]
+        if {$through_gates} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks [$inst getName]/CLK
       }
     }
   }
-  return $sinks
+  return [dict create sinks $sinks gates $gates]
+}
+
+proc clock_sinks {net} {
+  return [dict get [clock_fanout $net] sinks]
 }
 
 proc arrival {pin} {
@@ -52,4 +61,23 @@ proc mean_arrival {pins} {
     set total [expr {$total + [arrival $pin]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# the clock gates that a tap drives through the tree's buffers
+proc tap_gates {tap} {
+  set net [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]
+  return [dict get [clock_fanout $net 0] gates]
+}
+
+# each clock gate of a tap with the mean arrival at its registers, for the gates that have some
+proc tap_gate_means {tap} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  foreach gate [tap_gates $tap] {
+    set sinks [clock_sinks [[[$block findInst $gate] findITerm GCLK] getNet]]
+    if {[llength $sinks] > 0} {
+      dict set means $gate [mean_arrival $sinks]
+    }
+  }
+  return $means
 }

@@ -1,9 +1,9 @@
 # Balance the top's clock again on the routed layout (DR9), as edits for the router to follow.
-# The tree's balance (clock_balance.tcl) reads placement parasitics, which price the trunk's
-# wires at M6's default width; routed on its double-width rule the trunk is faster, and unevenly:
-# in the first routed run on this flow the taps' registers came out 45 to 165 ps before the
-# slice registers' insertion at the slow corner, the southern taps the most, and the input path
-# bk1_ready to u_egress.u_bk1.in_ready missed setup by 57 ps against the mean arrival.
+# The tree's balance (clock_balance.tcl) reads placement parasitics, which the routed trunk and
+# feeders do not follow evenly: in the first routed run on this flow the taps' registers came out
+# 45 to 165 ps before the slice registers' insertion at the slow corner, the southern taps the
+# most, and the input path bk1_ready to u_egress.u_bk1.in_ready missed setup by 57 ps against
+# the mean arrival.
 #
 # Read with the extracted parasitics at the slow corner: each tap's registers' mean late arrival
 # is held against the slice pins' mean plus the slice's own insertion, and the tap gets buffers
@@ -38,12 +38,12 @@ proc rebalance_means {} {
   return $means
 }
 
-# the padding buffers that feed a tap in a chain, nearest the tap first
-proc rebalance_chain {tap} {
+# the padding buffers that feed a tap or a clock gate in a chain, nearest it first
+proc rebalance_chain {name {pin A}} {
   set chain {}
-  set inst [$::rebalance_block findInst $tap]
+  set inst [$::rebalance_block findInst $name]
   while 1 {
-    set net [[$inst findITerm A] getNet]
+    set net [[$inst findITerm $pin] getNet]
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -58,13 +58,14 @@ proc rebalance_chain {tap} {
     }
     lappend chain $driver
     set inst $driver
+    set pin A
   }
   return $chain
 }
 
-proc rebalance_add {tap count} {
-  set inst [$::rebalance_block findInst $tap]
-  set input [$inst findITerm A]
+proc rebalance_add {name count {pin A}} {
+  set inst [$::rebalance_block findInst $name]
+  set input [$inst findITerm $pin]
   set feeder [$input getNet]
   lassign [$inst getLocation] x y
   $input disconnect
@@ -81,10 +82,10 @@ proc rebalance_add {tap count} {
   incr ::rebalance_edits $count
 }
 
-proc rebalance_remove {tap count} {
-  set input [[$::rebalance_block findInst $tap] findITerm A]
+proc rebalance_remove {name count {pin A}} {
+  set input [[$::rebalance_block findInst $name] findITerm $pin]
   set removed 0
-  foreach pad [rebalance_chain $tap] {
+  foreach pad [rebalance_chain $name $pin] {
     if {$removed >= $count} {
       break
     }
@@ -133,16 +134,34 @@ dict unset means slice_pins
 set target [expr {$pin_mean + $::rebalance_slice_insertion}]
 set unit [rebalance_unit]
 puts [format "clock rebalance: slice pins %.1f ps, target %.1f ps, %.1f ps a buffer" $pin_mean $target $unit]
+# Each clock gate is then aimed at the target from where its tap's edit leaves it, with
+# buffers at its clock input, or fewer of those that the tree's balance put there.
+set gate_means [dict create]
+foreach tap [dict keys $means] {
+  dict set gate_means $tap [tap_gate_means $tap]
+}
+set gate_edits 0
 dict for {tap mean} $means {
   set count [expr {int(round(($target - $mean) / $unit))}]
   if {$count > 0} {
     rebalance_add $tap $count
     set done "+$count"
   } elseif {$count < 0} {
-    set done "-[rebalance_remove $tap [expr {-$count}]]"
+    set count [expr {-[rebalance_remove $tap [expr {-$count}]]}]
+    set done $count
   } else {
     set done 0
   }
   puts [format "  %-28s %7.1f ps, %+6.1f ps, buffers %s" $tap $mean [expr {$mean - $target}] $done]
+  dict for {gate gate_mean} [dict get $gate_means $tap] {
+    set gate_count [expr {int(round(($target - $gate_mean) / $unit)) - $count}]
+    if {$gate_count > 0} {
+      rebalance_add $gate $gate_count CLK
+      incr gate_edits $gate_count
+    } elseif {$gate_count < 0} {
+      incr gate_edits [rebalance_remove $gate [expr {-$gate_count}] CLK]
+    }
+  }
 }
+puts "clock rebalance: $gate_edits buffers added or removed at clock gates"
 puts "clock rebalance: $::rebalance_edits buffers added or removed"

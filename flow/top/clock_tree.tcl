@@ -90,8 +90,8 @@ set middle_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 set west_h [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set east_h [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
 
-# A line of buffers along waypoints, one at least every 100 um, since a longer run of M6 or M7
-# at the minimum width slews past 150 ps at the slow corner. Returns the last buffer's net.
+# A line of buffers along waypoints, one at least every clock_step um. Returns the last buffer's
+# net.
 proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
   upvar 1 line_nets line_nets
   set net $input_net
@@ -116,8 +116,11 @@ proc clock_line {name input_net points {master BUFx16f_ASAP7_75t_L}} {
   return $net
 }
 
+# BUFx16f at SS drives 0.345 kohm with 28 to 35 ps of intrinsic delay and 2.26 fF at its input;
+# the routed trunk extracts at about 15 ohm and 0.14 fF a micron, vias included. The least delay
+# per micron, sqrt(2 (d0 + R C_in) / (r c)), falls at 164 to 182 um.
 if {![info exists ::clock_step]} {
-  set ::clock_step 100.0
+  set ::clock_step 170.0
 }
 set line_nets {}
 set root [clock_buffer clk_root BUFx24_ASAP7_75t_L 4.0 [expr {$die_height - 8.0}] $clock_net]
@@ -142,9 +145,12 @@ foreach iterm $slice_pins {
   $iterm connect [lindex $column_nets $index]
 }
 
-# register distribution: down the west column, along the north margin, and along the channel
-# on to the east column, with a tap for each region of registers; the south margin's taps hang
-# from the channel's, over the south slices on M7, since no row lies between
+# Register distribution from the slice trunk's end in the middle of the channel, west and east
+# along the channel to each column and on to the east column, with a tap for each region. The
+# north and south margins' taps hang from the channel's, over the slices on M7, since no row
+# lies between. Fed from the root, a north and a south tap parted at the clock pin, and the 5%
+# derates on both whole branches cost a configuration write across the die about 85 ps of
+# setup; from the trunk's end they share the trunk.
 # Each region has two taps, one for its clock gates and one for its ungated registers, since
 # the tree builder balances neither against the other and a gate's tree is the deeper.
 set taps {}
@@ -154,9 +160,26 @@ proc clock_tap {name x y feeder} {
   set registers [clock_buffer clk_tap_${name}_registers BUFx12f_ASAP7_75t_L [expr {$x + 2.0}] $y $feeder]
   lappend taps [list $gates $x $y $registers]
 }
-set top_y [expr {$die_height - 12.0}]
+
+# the channel's taps and, hung from them, the margins' taps of each column
+proc column_taps {index x feed} {
+  upvar 1 taps taps line_nets line_nets
+  set channel_y $::clock_channel_y
+  clock_tap channel_$index $x $channel_y $feed
+  foreach side {north south} offset {-3.0 3.0} {
+    set drop [clock_buffer clk_feed_${side}_$index BUFx16f_ASAP7_75t_L [expr {$x + $offset}] $channel_y $feed]
+    lappend line_nets $drop
+    clock_tap ${side}_$index $x [set ::clock_${side}_y] $drop
+  }
+}
+set ::clock_channel_y $channel_y
+set ::clock_north_y $north_y
+set ::clock_south_y $south_y
+
+# The west column's taps stay on their own feeder from the root, down the column: from the
+# trunk's end their gates' registers came out 140 ps after the slices' registers.
 set x 8.0
-set y $top_y
+set y [expr {$die_height - 12.0}]
 set feed $root
 foreach index {0 1 2} fraction {0.65 0.42 0.2} {
   set next_y [expr {$die_height * $fraction}]
@@ -165,29 +188,19 @@ foreach index {0 1 2} fraction {0.65 0.42 0.2} {
   set x $west_x
   set y $next_y
 }
-set x 8.0
-set y $top_y
-set feed $root
-foreach index {0 1 2 3} {
-  set next_x [lindex $columns $index]
-  set feed [clock_line clk_feed_north_$index $feed [list [list $x $y] [list $x $north_y] [list $next_x $north_y]]]
-  clock_tap north_$index $next_x $north_y $feed
-  set x $next_x
-  set y $north_y
+
+foreach order {{1 0} {2 3}} {
+  set feed $trunk
+  set x $middle_x
+  foreach index $order {
+    set next_x [lindex $columns $index]
+    set feed [clock_line clk_feed_channel_$index $feed [list [list $x $channel_y] [list $next_x $channel_y]]]
+    column_taps $index $next_x $feed
+    set x $next_x
+  }
 }
-set points [list [list 8.0 $top_y] [list $west_x $channel_y]]
-set feed $root
-foreach index {0 1 2 3} {
-  set next_x [lindex $columns $index]
-  lappend points [list $next_x $channel_y]
-  set feed [clock_line clk_feed_channel_$index $feed $points]
-  clock_tap channel_$index $next_x $channel_y $feed
-  set drop [clock_buffer clk_feed_south_$index BUFx16f_ASAP7_75t_L [expr {$next_x + 3.0}] $channel_y $feed]
-  lappend line_nets $drop
-  clock_tap south_$index $next_x $south_y $drop
-  set points [list [list $next_x $channel_y]]
-}
-set feed [clock_line clk_feed_east $feed [list [list $next_x $channel_y] [list $east_x $channel_y]]]
+
+set feed [clock_line clk_feed_east $feed [list [list $x $channel_y] [list $east_x $channel_y]]]
 foreach index {0 1} fraction {0.72 0.25} {
   set next_y [expr {$die_height * $fraction}]
   set tap_feed [clock_line clk_feed_east_$index $feed [list [list $east_x $channel_y] [list $east_x $next_y]]]
@@ -251,9 +264,9 @@ foreach iterm $register_pins {
   $iterm connect [nearest_tap $x $y]
 }
 
-# Trunk and feeders at double spacing. The width tables of M4 to M7 allow no double width,
-# and the extraction priced a trunk net on a 0.16 um rule at 9.9 ohm/um, about the minimum
-# width's resistance, so the trunk keeps the minimum width.
+# Trunk and feeders at double spacing and the minimum width. The extraction rules hold one
+# resistance for each layer whatever the width (12.5 ohm/um on M7), so a wider trunk is drawn
+# but not timed any faster, in the flow or in sign-off.
 create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064} -width {M4:M5 0.024 M6:M7 0.032}
 foreach net $line_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
