@@ -1,9 +1,10 @@
 # Top clock tree, built before the tree builder runs (DR9). The clock pin at the northwest corner
-# feeds two trees of LVT buffers: a trunk along the north margin and down between the middle
-# columns to an H in the middle channel, whose four ends drive the clock pins of the two slices
-# of each column; and a distribution to region taps for the top's own registers. The tree
-# builder then builds a tree below each region tap only, and clock_balance.tcl delays each tap
-# until its registers are clocked as late as the registers inside the slices.
+# feeds a trunk of LVT buffers down the west column and along the middle channel to an H, whose
+# four ends drive the clock pins of the two slices of each column. The region taps for the top's
+# own registers hang from the trunk's end, but for the west column's, which have a feeder from
+# the root. The tree builder then builds a tree below each region tap only, and
+# clock_balance.tcl delays each tap until its registers are clocked as late as the registers
+# inside the slices.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
