@@ -16,9 +16,8 @@ tap that comes out late.
 Against run L (runs/top_route.rst), run Q of the committed scripts takes the flat insertion at
 SS from 948.7 to 889.3 ps, leaves no port register past 41.65 ps from the mean on the flow's
 extraction (233 of 693 in run L), and takes the routed setup after the ECO from -40.1 to -31.3
-ps at SS. The cap of 650 ps
-at SS is still missed, by about 240 ps, and cannot be met at the minimum width from the
-northwest corner (below). At FF the insertion is 632.2 ps, within the cap.
+ps at SS. The cap of 650 ps at SS is still missed, by 239 ps, and cannot be met at the minimum
+width from the northwest corner (below). At FF the insertion is 632.2 ps, within the cap.
 
 Runs
 ----
@@ -29,8 +28,8 @@ tree, global and detailed routing, the ECO and the GDS merge (``make top-final``
 each in a scratch build folder. Runs M to P were timed flat in the func mode at both corners
 by the script that ``make top-flat`` runs; run Q ran ``make top-flat`` in every mode (shift and
 bist give the same insertion, and shift's setup is +4,117.9 ps at SS). Run Q's first build
-stopped in detailed routing when the shared disk filled, and the same make call built it
-again from its global route.
+stopped in detailed routing when the shared disk filled, and the ``make top-flat`` call that
+followed built it again from its global route.
 
 === ================================================================== =======
 Run What changed                                                       scripts
@@ -105,11 +104,11 @@ parted at the root. The sign-off's worst setup path of run L, ``u_config.middle_
 the south_1 tap into ``u_config.far_addr[31]`` on the north_3 tap, was launched at 867.8 ps and
 captured at 763.5 ps, with 5.6 ps of reconvergence credit. The channel's, north, south and east
 taps now hang from the slice trunk's end in the middle of the channel, so every two of them
-share the root, the trunk and, on one side of the die, the channel's feeder. In run O the same
+share the root, the trunk and, on one side of the die, the channel's feeder. In run N the same
 kind of path (``u_config.middle_addr[8]`` into ``u_config.far_addr[38]``) parts in the
-channel at 424 ps and gets 44.5 ps of reconvergence credit. Fed from the trunk's end, the west
-column's taps came out late (their gates' registers up to 970 ps on the estimate, against 845),
-so they keep their feeder from the root.
+channel at 424 ps and gets 44.5 ps of reconvergence credit. In a first trial of run N the west
+column's taps hung from the trunk's end too and came out late (a gate's registers at 970 ps on
+the estimate, against a target of 829 ps), so they keep their feeder from the root.
 
 The port registers that sign-off finds early in run L are the fill port's ``port_data`` (41
 registers, 90 ps early) and the ladder input's ``port_data`` (192 registers, 53 ps early). Both
@@ -164,3 +163,61 @@ maximum) in the flat timing: about 850 ps. Run O's 889 ps is within 40 ps of tha
 wire (above) nor another layer (M7 is the highest, and M6 carries the channel) gets there. The
 clock entering the die at the middle of its north edge would cut the path to about 540 um; the
 pin plan is not part of this work.
+
+Sign-off timing of run Q
+------------------------
+
+``signoff run signoff/fxagg.toml -j 4 --only slack,clocks,electrical`` on run Q's layout (the
+slice's views of d1b94e9), against the full sign-off of run L at b448bfc:
+
+=================================== ======================== =========================
+Item                                run L                    run Q
+=================================== ======================== =========================
+setup, func SS                      -75.4 ps, 42 ends,       -33.5 ps, 15 ends,
+                                    TNS -0.663 ns            TNS -0.202 ns
+worst ``u_config.far_addr`` end     -75.4 ps                 +9.6 ps
+worst ``u_config.far_wdata`` end    --                       +1.3 ps
+hold, func FF                       -15.1 ps, 6 ends         -3.2 ps, 2 ends
+slew, func SS                       12 pins over             3 pins over
+=================================== ======================== =========================
+
+Every configuration write across the die now meets setup at SS. The 15 ends that miss are
+the chains' ``unit_empty`` registers from the chains' valid registers (-33.5 and -32.1 ps), the
+book egress's ready inputs into its clock gates and ``in_ready`` (up to -22.6 ps, from
+``bk1_ready``), a slice's ``bk_valid`` into the chains' first offer gates (-11.7 ps), and
+``u_config.write`` into a scan input of the egress (-25.0 ps). The two hold misses at FF are
+``u_broadcast.hold_data[83]`` and ``[22]`` into ``trunk_data``, which the flow's extraction
+had met with its 8 ps margin. Shift and bist give the same figures.
+
+Port registers at TT and FF
+---------------------------
+
+The balance aims at SS alone. Read the same way on run Q's final database with each corner's
+libraries (the flow's one extraction, not the sign-off's per corner), the port registers lie
+within the 41.65 ps at SS and TT but not at FF:
+
+====== ============= ========================= =================
+Corner mean (ps)     port registers' offsets   over 41.65 ps
+====== ============= ========================= =================
+SS     779.3         -11.8 to +5.9 ps          0 of 693
+TT     606.5         -37.3 to +24.0 ps         0 of 693
+FF     506.0         -57.2 to +36.9 ps         237 of 693
+====== ============= ========================= =================
+
+Those over at FF are the two input ports' registers again (the fill port's 41 at -57 ps, the
+ladder input's 192 at -45 ps, and four valid and ready registers), on the west column's taps.
+These taps are fed from the root and reach the target through 27 to 42 padding buffers, whose
+delay falls further from SS to FF than that of the repeated wires that bring the other taps
+there; the book egress's output registers, at the end of the channel's feeders, come out 23 to
+31 ps late at FF. The sign-off of run L had 334 over at FF. A balance that weighs the FF
+arrivals as well, or a west feeder that takes the trunk down the west column as far as it
+goes before it branches, is the next step; neither is tried here.
+
+Not run
+-------
+
+The full sign-off of run Q was not run, nor were equivalence and the gate-level runs on its
+final netlist, its drop or its DRC. Runs M to P were not timed in sign-off, and the sign-off's
+clocks item on run Q had not ended when this record was written. The slice's own tree, which another change is shortening, was read from its
+views of d1b94e9 throughout; a shorter slice tree lowers the insertion by as much and moves
+the top's target with it.
