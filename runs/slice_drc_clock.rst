@@ -172,6 +172,9 @@ Not checked
   not judged there. The partial run above was on the layout before the M6 change, and none
   ran on the final one. The credit memories now have one V4 cut at each via where they had two;
   their drop was 1.68 mV of the 3.5 mV allowed, and the change was not measured.
+* The clocks check of that partial run had not ended after an hour and was stopped, so the
+  sign-off's clock-pin slew at TT and its port skew are not known for the new tree. The
+  flow reads 55.0 ps at TT on the final build against the limit of 60 ps.
 * The KLayout deck ran only on the two windows above, not on the whole slice.
 * The top was not rebuilt on the new views, so the top's DRC and its insertion through the
   new tree are not measured.
