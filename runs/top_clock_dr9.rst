@@ -179,9 +179,13 @@ worst ``u_config.far_addr`` end     -75.4 ps                 +9.6 ps
 worst ``u_config.far_wdata`` end    --                       +1.3 ps
 hold, func FF                       -15.1 ps, 6 ends         -3.2 ps, 2 ends
 slew, func SS                       12 pins over             3 pins over
+port registers over 41.65 ps, SS    233 of 691, 103.7 ps     0 of 691, 18.1 ps
+port registers over 41.65 ps, TT    233 of 691               45 of 691, 50.1 ps
+port registers over 41.65 ps, FF    334 of 691               237 of 691, 68.8 ps
 =================================== ======================== =========================
 
-Every configuration write across the die now meets setup at SS. The 15 ends that miss are
+Every configuration write across the die now meets setup at SS, and the port registers sit
+within 41.65 ps of the mean at SS, but not yet at TT and FF (below). The 15 setup ends that miss are
 the chains' ``unit_empty`` registers from the chains' valid registers (-33.5 and -32.1 ps), the
 book egress's ready inputs into its clock gates and ``in_ready`` (up to -22.6 ps, from
 ``bk1_ready``), a slice's ``bk_valid`` into the chains' first offer gates (-11.7 ps), and
@@ -192,9 +196,12 @@ had met with its 8 ps margin. Shift and bist give the same figures.
 Port registers at TT and FF
 ---------------------------
 
-The balance aims at SS alone. Read the same way on run Q's final database with each corner's
-libraries (the flow's one extraction, not the sign-off's per corner), the port registers lie
-within the 41.65 ps at SS and TT but not at FF:
+The balance aims at SS alone, and the sign-off's clocks item (above) passes at SS but not at
+TT or FF, in func and bist; the worst register is ``u_fill.u_port.port_data[20]`` at every
+corner (773.7 ps against a mean of 791.9 ps at SS, 448.3 against 517.0 ps at FF). Read the
+same way on run Q's final database with each corner's libraries (the flow's one extraction,
+not the sign-off's per corner), the port registers lie within the 41.65 ps at SS and TT but
+not at FF, so the flow's reading misses the 45 that sign-off finds at TT:
 
 ====== ============= ========================= =================
 Corner mean (ps)     port registers' offsets   over 41.65 ps
@@ -218,6 +225,6 @@ Not run
 
 The full sign-off of run Q was not run, nor were equivalence and the gate-level runs on its
 final netlist, its drop or its DRC. Runs M to P were not timed in sign-off, and the sign-off's
-clocks item on run Q had not ended when this record was written. The slice's own tree, which another change is shortening, was read from its
-views of d1b94e9 throughout; a shorter slice tree lowers the insertion by as much and moves
-the top's target with it.
+checks of run Q were only slack, clocks and electrical. The slice's own tree, which
+another change is shortening, was read from its views of d1b94e9 throughout; a shorter slice
+tree lowers the insertion by as much and moves the top's target with it.
