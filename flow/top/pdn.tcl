@@ -35,7 +35,9 @@ set plane_pitch [expr {2 * ($strap_width + $strap_spacing)}]
 # so an M7 pair straddles the middle of each slice. The pair pitch is a fortieth of the
 # slice column pitch, and stays within 20 nm of the 5.4 um it replaces. A second pair, VSS
 # to the west and VDD to the east, flanks the middle pair two tracks clear of it, so that
-# each rail reaches the middle from both sides.
+# each rail reaches the middle from both sides. The pair's straps stand 0.2 um apart: at the
+# least spacing (0.072 um) the two rails' via stacks onto the followpins sat side by side, and
+# the detailed route left 65 violations among the dense registers of the north margin.
 set slice_x {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fxagg_slice"} {
@@ -49,7 +51,7 @@ set slice_middle [expr {([lindex $slice_x 0] + $slice_width / 2.0) / $dbu}]
 set column_pitch [expr {([lindex $slice_x 1] - [lindex $slice_x 0]) / double($dbu)}]
 set m7_pitch [expr {round($column_pitch * $dbu / 40.0) / double($dbu)}]
 set m7_width 0.544
-set m7_spacing 0.072
+set m7_spacing 0.2
 set m7_offset [expr {$slice_middle - ($m7_width + $m7_spacing) / 2.0 - $core_x}]
 set m7_offset [expr {$m7_offset - floor($m7_offset / $m7_pitch) * $m7_pitch}]
 set side_gap [expr {$m7_spacing + 0.128}]
