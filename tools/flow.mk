@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 SIGNOFF_SDC_DIR ?= /opt/signoff
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 

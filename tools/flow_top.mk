@@ -99,7 +99,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.inputs
 # corners; the GDS merge takes the slice's own GDS
 TOP_ROUTE_CONFIG := $(CURDIR)/flow/top/route.mk
 SLICE_GDS ?= $(abspath $(BUILD))/fxagg_slice/final.gds
-TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_CORES ?= 4
 # From the tree on, repair may spend area on setup: a routed run's repair stopped at a 13% miss
 # as out of reach, at 1% of the period for 1.1% of area (RSZ-9933), and left 450 ends missing;
 # at a price of 20 the same repair left 12 on the routed parasitics. The top's cells are a
