@@ -160,20 +160,31 @@ ci-top-netlist: ci-top-route ci-gatesim-cells
 SIGNOFF_TOP = $(BUILD)/fxagg_signoff
 SIGNOFF_SLICE_VIEWS = $(BUILD)/fxagg_slice/views
 
-.PHONY: signoff signoff-slice signoff-top
+TOP_SIGNOFF_JOBS ?= 6
 
-signoff: signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-slice-checks signoff-top signoff-top-build signoff-top-checks release \
+  release-slice release-top
 
-signoff-slice: slice-signoff slice-views
+signoff: signoff-slice signoff-top signoff-top-checks
+
+# the slice's sign-off and its own checks; the top's build and checks run beside them on the
+# slice's views, and only the top's sign-off (whose levels check reads the slice's run) waits.
+# A failing own check stops no sign-off: with make -k every part runs, and any failure is the
+# build's status.
+signoff-slice: slice-signoff signoff-slice-checks
+
+signoff-slice-checks: slice-views
 	$(PYTHON) flow/check_layout.py slvt $(SLICE_WORK)/final.def $(LAYOUT_LEFS)
 	$(PYTHON) flow/check_wells.py $(SLICE_WORK)/final.gds
 	$(MAKE) eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
 	$(MAKE) gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
 
-signoff-top: signoff-slice
+signoff-top-build: slice-views
 	$(MAKE) top-final TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
 	tail -n +3 signoff/fxagg.bumps.toml | cmp - $(SIGNOFF_TOP)/bumps.toml \
 	  || { echo "signoff/fxagg.bumps.toml differs from the floorplan's bumps: make top-bumps"; exit 1; }
+
+signoff-top-checks: signoff-top-build
 	$(MAKE) eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
 	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
 	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
@@ -181,14 +192,29 @@ signoff-top: signoff-slice
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
 	$(PYTHON) flow/check_wells.py $(SIGNOFF_TOP)/final.gds
 	$(MAKE) top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+
+signoff-top: signoff-slice signoff-top-build
 	# the drop budget of both levels needs the sign-off's power table, so it runs after the
 	# sign-off, whose verdict stays the recipe's status
-	signoff run signoff/fxagg.toml -j 4 -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
+	signoff run signoff/fxagg.toml -j $(TOP_SIGNOFF_JOBS) -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg; status=$$?; \
 	for budget in ir-budget ir-budget-signoff-solver; do \
 	  $(MAKE) $$budget TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
 	    TOP_GRID_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb || status=1; \
 	done; exit $$status
+
+# the release bars at each level, on the layouts that make signoff built; each run lists what
+# keeps the release open, and fails while anything does
+RELEASE_JOBS ?= 4
+
+release: release-slice release-top
+
+release-slice: slice-final
+	signoff run signoff/fxagg_slice.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/signoff/release_fxagg_slice
+
+release-top: signoff-top-build
+	signoff run signoff/fxagg.toml --release -j $(RELEASE_JOBS) -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
+	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/release_fxagg
 
 # static drop of both levels at IR_SCALE times the workload's peak power, against IR_LIMIT_PCT of
 # the supply: the top's grid solved at the scaled loads, plus the slice's own sign-off drop scaled
