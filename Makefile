@@ -162,36 +162,44 @@ SIGNOFF_SLICE_VIEWS = $(BUILD)/fxagg_slice/views
 
 TOP_SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff signoff-slice signoff-slice-checks signoff-top signoff-top-build signoff-top-checks release \
-  release-slice release-top
+.PHONY: signoff signoff-parts signoff-slice-build signoff-slice signoff-slice-checks signoff-top \
+  signoff-top-build signoff-top-checks release release-slice release-top
 
-signoff: signoff-slice signoff-top signoff-top-checks
+# The parts run side by side, each of them serial (-j1, as the stock flow's stages must be): the
+# slice's sign-off and its own checks, and the top's build and checks on the slice's views. Only
+# the top's sign-off, whose levels and power checks read the slice's run, waits for it. With -k
+# a failing own check stops no sign-off, and any failure is the build's status.
+signoff:
+	$(MAKE) -k -j4 --no-print-directory signoff-parts
 
-# the slice's sign-off and its own checks; the top's build and checks run beside them on the
-# slice's views, and only the top's sign-off (whose levels check reads the slice's run) waits.
-# A failing own check stops no sign-off: with make -k every part runs, and any failure is the
-# build's status.
-signoff-slice: slice-signoff signoff-slice-checks
+signoff-parts: signoff-slice signoff-slice-checks signoff-top signoff-top-checks
 
-signoff-slice-checks: slice-views
+signoff-slice-build:
+	$(MAKE) -j1 --no-print-directory slice-views
+
+signoff-slice: signoff-slice-build
+	$(MAKE) -j1 --no-print-directory slice-signoff
+
+signoff-slice-checks: signoff-slice-build
 	$(PYTHON) flow/check_layout.py slvt $(SLICE_WORK)/final.def $(LAYOUT_LEFS)
 	$(PYTHON) flow/check_wells.py $(SLICE_WORK)/final.gds
-	$(MAKE) eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
-	$(MAKE) gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
+	$(MAKE) -j1 --no-print-directory eqcheck-slice EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb
+	$(MAKE) -j1 --no-print-directory gatesim-reset-slice gatesim-scan-slice gatesim-bist-slice \
+	  GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v
 
-signoff-top-build: slice-views
-	$(MAKE) top-final TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+signoff-top-build: signoff-slice-build
+	$(MAKE) -j1 --no-print-directory top-final TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
 	tail -n +3 signoff/fxagg.bumps.toml | cmp - $(SIGNOFF_TOP)/bumps.toml \
 	  || { echo "signoff/fxagg.bumps.toml differs from the floorplan's bumps: make top-bumps"; exit 1; }
 
 signoff-top-checks: signoff-top-build
-	$(MAKE) eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
+	$(MAKE) -j1 --no-print-directory eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
 	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
-	$(MAKE) gatesim-reset-top gatesim-scan-top gatesim-bist-top GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v \
-	  GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
+	$(MAKE) -j1 --no-print-directory gatesim-reset-top gatesim-scan-top gatesim-bist-top \
+	  GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
 	$(PYTHON) flow/check_wells.py $(SIGNOFF_TOP)/final.gds
-	$(MAKE) top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
+	$(MAKE) -j1 --no-print-directory top-flat TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
 
 signoff-top: signoff-slice signoff-top-build
 	# the drop budget of both levels needs the sign-off's power table, so it runs after the
@@ -199,7 +207,7 @@ signoff-top: signoff-slice signoff-top-build
 	signoff run signoff/fxagg.toml -j $(TOP_SIGNOFF_JOBS) -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg; status=$$?; \
 	for budget in ir-budget ir-budget-signoff-solver; do \
-	  $(MAKE) $$budget TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
+	  $(MAKE) -j1 --no-print-directory $$budget TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
 	    TOP_GRID_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb || status=1; \
 	done; exit $$status
 
@@ -209,10 +217,10 @@ RELEASE_JOBS ?= 4
 
 release: release-slice release-top
 
-release-slice: slice-final
+release-slice:
 	signoff run signoff/fxagg_slice.toml --release -j $(RELEASE_JOBS) --out $(BUILD)/signoff/release_fxagg_slice
 
-release-top: signoff-top-build
+release-top:
 	signoff run signoff/fxagg.toml --release -j $(RELEASE_JOBS) -D top=$(SIGNOFF_TOP) -D layout=$(SIGNOFF_TOP)/final.def \
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/release_fxagg
 
