@@ -262,9 +262,10 @@ top-bumps: $(TOP_BUILD)/floorplan.odb
 	  echo "# (results folder, fxagg_bumps.toml; copied by make top-bumps). Do not edit by hand."; \
 	  cat $(TOP_BUILD)/bumps.toml; } > signoff/fxagg.bumps.toml
 
-# picture of the routed top of the sign-off build, with the routed slice's LEF
+# picture of the routed top of the sign-off build, with the routed slice's LEF; M8 and M9 carry
+# only the power straps, which would hide the rest, and are left out
 .PHONY: top-picture
 top-picture:
 	PICTURE_LEFS="$(PICTURE_LEFS) $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef" PICTURE_DEF=$(SIGNOFF_TOP)/final.def \
-	  PICTURE_OUT=doc/images/top_route.png PICTURE_RESOLUTION=1.6 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_OUT=doc/images/top_route.png PICTURE_RESOLUTION=1.6 PICTURE_HIDE_LAYERS="V7 M8 V8 M9 V9" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl

@@ -1,11 +1,14 @@
-# picture of a placed level, from its DEF
-
+# picture of a placed or routed level, from its DEF, drawn without a window; PICTURE_HIDE_LAYERS
+# names layers left out, such as the power-only straps above the signal routing
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/StdCells" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_OUT)
+set options {}
+if {[info exists ::env(PICTURE_HIDE_LAYERS)]} {
+  foreach layer $::env(PICTURE_HIDE_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_OUT)
