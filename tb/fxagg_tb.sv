@@ -11,6 +11,9 @@ module fxagg_tb;
   localparam int INTERVAL_BOUND = 16 * STEPS + 8;
   localparam int AHB_WAIT_LIMIT = 4000;
 
+  // words per slice that the kept-entries fills open first, one for each entry open to fills
+  localparam int KEPT_WORDS = 20;
+
   // a book may still leave this many edges after E1, before the reset reaches the egress.
   localparam int BOOK_RESET_EDGES = 8;
 
@@ -1944,6 +1947,12 @@ module fxagg_tb;
     $display("fill storm on taker %0d provider %0d: %0d fills, %0d reads", taker, provider, tags.size(), reads.size());
   endtask
 
+  // fills to distinct words of the first eight taker pairs, over every bank and both halves
+  function automatic bit [63:0] kept_fill(int slice, int count, bit [27:0] notional);
+    return pack_fill(8'(32 * slice + 2 * (count % 8) + (count / 8 + slice) % 2),
+                     5'(8 * ((count + 2 * slice) % 4) + (count / 8) % 8), notional);
+  endfunction
+
   // rule 3 of the credit buffer: while fills hold back one slice's fill port, CREDIT reads and
   // loads of entries that no fill touches finish within 300 cycles
   task automatic kept_entries(int slice);
@@ -1953,13 +1962,11 @@ module fxagg_tb;
     longint start;
     base = 32 * slice;
 
-    // fills to distinct words of the first eight taker pairs, over every bank and both halves
     count = 0;
     start = cycle;
     while (cycle < start + 3000 && (ids.size() == 0 || ahb_completed < ahb_posted)) begin
       if (fill_queue.size() < 2) begin
-        void'(add_fill(pack_fill(8'(base + 2 * (count % 8) + (count / 8 + slice) % 2),
-                                 5'(8 * ((count + 2 * slice) % 4) + (count / 8) % 8), 28'(rng.range(1, 100))), 0));
+        void'(add_fill(kept_fill(slice, count, 28'(rng.range(1, 100))), 0));
         count++;
       end
       if (ids.size() == 0 && fil_low_run > 10) begin
@@ -2058,17 +2065,35 @@ module fxagg_tb;
 
     // credit buffer under fills, then BIST probed and stopped by a core reset
     fill_storm(5, 12);
+
+    // The words that the fills open first hold credit and are read back once the fills have
+    // drained. At zero credit the floor would hide an entry that drops its pending decrement or
+    // takes a word that was never read.
+    bulk_fabric(1'b1);
     for (int slice = 0; slice < 8; slice++) begin
       post_credit(32 * slice + 20, 3, pack_credit(28'(rng.range(1_000_000, 9_000_000)), 3'(rng.below(8)), 1'b1));
       post_credit(32 * slice + 21, 14, pack_credit(28'(rng.range(1_000_000, 9_000_000)), 3'(slice), 1'b1));
       post_credit(32 * slice + 23, 27, pack_credit(28'(rng.range(1_000_000, 9_000_000)), 3'(rng.below(8)), 1'b1));
+      for (int count = 0; count < KEPT_WORDS; count++) begin
+        bit [63:0] fill;
+        fill = kept_fill(slice, count, 28'd0);
+        post_credit(fill[7:0], fill[12:8], pack_credit(28'(rng.range(1_000_000, 9_000_000)), 3'(rng.below(8)), 1'b1));
+      end
     end
-    ahb_wait_all();
+    bulk_fabric(1'b0);
     ladder_stream = 1'b1;
     for (int s = 0; s < 8; s++)
       kept_entries(s);
     stop_traffic();
     drain();
+    bulk_fabric(1'b1);
+    for (int slice = 0; slice < 8; slice++)
+      for (int count = 0; count < KEPT_WORDS; count++) begin
+        bit [63:0] fill;
+        fill = kept_fill(slice, count, 28'd0);
+        void'(ahb_post(1'b0, credit_address(fill[7:0], fill[12:8]), 32'd0));
+      end
+    bulk_fabric(1'b0);
     bist_sequence(1'b0, 1'b1, 5000);
     read_credit(0, 0, value);
     load_credit(0, 0, 32'h8000_0042);
