@@ -13,6 +13,8 @@ module fxagg_tb;
 
   // words per slice that the kept-entries fills open first, one for each entry open to fills
   localparam int KEPT_WORDS = 20;
+  localparam int KEPT_HITS = 40;
+  localparam int KEPT_HIT_WAIT = 16;
 
   // a book may still leave this many edges after E1, before the reset reaches the egress.
   localparam int BOOK_RESET_EDGES = 8;
@@ -1962,7 +1964,21 @@ module fxagg_tb;
     longint start;
     base = 32 * slice;
 
-    count = 0;
+    // The kept words fill the entries open to fills, and more fills follow to those words. A
+    // fill that finds its word merges however few entries are free (rule 3), so only the round
+    // trip of the fill credits holds the port, for 5 cycles at the full rate.
+    for (int n = 0; n < KEPT_WORDS + KEPT_HITS; n++) begin
+      while (fill_queue.size() >= 2)
+        @(negedge clk);
+      if (n == KEPT_WORDS)
+        fil_low_longest = 0;
+      void'(add_fill(kept_fill(slice, n % KEPT_WORDS, 28'(rng.range(1, 100))), 0));
+    end
+    wait_fills_sent(2000);
+    if (fil_low_longest > KEPT_HIT_WAIT)
+      fail($sformatf("fil_ready low for %0d cycles with fills to open words of slice %0d", fil_low_longest, slice));
+
+    count = KEPT_WORDS;
     start = cycle;
     while (cycle < start + 3000 && (ids.size() == 0 || ahb_completed < ahb_posted)) begin
       if (fill_queue.size() < 2) begin
