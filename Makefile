@@ -243,6 +243,19 @@ ir-budget-signoff-solver: top-grid-budget-openroad
 	$(PYTHON) flow/ir_budget.py check $(SLICE_SIGNOFF_RUN) $(IR_BUDGET_OPEN_OUT)/grid.log --scale $(IR_SCALE) \
 	  --limit-pct $(IR_LIMIT_PCT)
 
+# drop maps in doc/images, drawn from the voltage tables of both levels' sign-off runs
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/fxagg
+
+.PHONY: drop-maps
+drop-maps:
+	for net in VDD VSS; do supply=$$( [ $$net = VDD ] && echo 0.7 || echo 0 ); \
+	  $(PYTHON) flow/drop_map.py $(SLICE_SIGNOFF_RUN)/ir/$$net.voltage.csv doc/images/slice_drop_$$net.png \
+	    --net $$net --supply $$supply --size 208.656 199.8 --um-per-pixel 0.5 || exit 1; \
+	  $(PYTHON) flow/drop_map.py $(TOP_SIGNOFF_RUN)/ir/$$net.voltage.csv doc/images/top_drop_$$net.png \
+	    --net $$net --supply $$supply --def $(SIGNOFF_TOP)/final.def --block-size 208.656 199.8 \
+	    --bumps signoff/fxagg.bumps.toml || exit 1; \
+	done
+
 # layout pictures in doc/images, drawn from the placed DEFs
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
