@@ -33,4 +33,4 @@ fxagg_slice,power_mw,108.15
 fxagg_slice,setup_slack_ns,0.021913
 fxagg_slice,synth_cells,78983
 fxagg_slice,timed_endpoints,86685
-fxagg_slice,wire_length_um,1.07919e+06
+fxagg_slice,wire_length_um,1.11288e+06
