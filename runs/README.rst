@@ -281,6 +281,66 @@ standard-cell area without macros.
      - 2,294 markers
      - --
      - top_route.rst
+   * - slice DRC and clock
+     - slice
+     - routed, ECO, views at 77300df: credit-memory vias of 72 nm M4, tree leaves aimed at 80 ps, M6 supply pins at 5.4 um, SLVT recovery in the ECO; insertion 273.1 ps SS, 169.7 ps FF
+     - +5.7
+     - 0
+     - +9.8
+     - --
+     - 0
+     - --
+     - slice_drc_clock.rst
+   * - top grid in the sign-off's solver (DR8)
+     - top
+     - grid solves on run L's routed DEF and on trial grids: the drop layer by layer, M8 and M9 at 2 um and 1 um spacing, an M7 pair over each slice's middle; whole design 1.87% VDD, 1.97% VSS at 885 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_grid_signoff.rst
+   * - top clock, runs M to Q (DR9)
+     - top
+     - routed, ECO on run L's placement: trunk buffers every 170 um, register taps from the trunk's end; run Q flat insertion 889.3 ps SS, sign-off --only slack,clocks,electrical
+     - -33.5 (sign-off, Q)
+     - -202
+     - -3.2 (sign-off, Q)
+     - --
+     - 0
+     - --
+     - top_clock_dr9.rst
+   * - top routed repair, E1 to E3
+     - top
+     - ECO trials on copies of run L's routed database against the sign-off's extraction; E3 committed, sign-off --only slack,electrical
+     - -70.8 (sign-off, E3)
+     - -807
+     - +7.1 (sign-off, E3)
+     - --
+     - 0
+     - --
+     - top_eco_signoff.rst
+   * - top closure, runs M, N, S, T
+     - top
+     - routed, ECO, GDS on the new slice with the new grid, tree and repair (77300df; T with the M7 pair's straps 0.2 um apart, 84ecde8); flat timing and own checks of T
+     - -5.9 (flow, T), -73.9 (flat, T)
+     - -10 (flow, T)
+     - +3.8 (flow, T), +8.0 (flat, T)
+     - --
+     - 65 (M, N), 0 (S, T)
+     - --
+     - top_closure.rst
+   * - release run
+     - both
+     - ``make signoff`` of c8d817d: GDS at both levels, own checks passed; slice sign-off FAIL on record only (28 passed, drop 0.299% and 0.268%, 108.58 mW); the top's sign-off did not end (11 checks passed)
+     - +24.0 (slice, sign-off), -5.9 (top, flow), -73.9 (top, flat)
+     - -10 (top, flow)
+     - +9.7 (slice, sign-off), +3.8 (top, flow), +8.0 (top, flat)
+     - --
+     - 0 (slice, sign-off, 84 windows); top not judged
+     - 13,704 (slice)
+     - top_closure.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)
