@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan and R2-1 to R2-4 from the second review. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
+The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan, R2-1 to R2-4 from the second review, and R3-1 to R3-10 from a review of the grid and clock changes of the closure runs against the requirements, made before the top was built on them. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -59,15 +59,15 @@ The plan was reviewed before design work, and every finding below was shown with
    * - DR8
      - serious
      - With checkerboard bumps each rail's bumps are 100 um apart. On the thin M9 and M8 of ASAP7 the top's drop was estimated at 1.7% to 2.8% from the macros alone, against a share of 1.4%. Straps under a bump column would have carried both rails.
-     - The 2.4% at workload power is shared as 0.5% in the slice and 1.9% in the top. One wide strap per rail runs beside each bump column and row. The grid is tried against the bumps from the first floorplan on.
-     - runs/top_grid_dr8.rst (bumps as sources, estimated power at the first placement), then the sign-off IR check at both levels
-     - open: the planned straps dropped 10.8% at an estimated 1.23 W; six strap pairs per bump pitch give 1.62% (VDD) and 1.65% (VSS) against 1.9% (runs/top_grid_dr8.rst). At 1.25 times the measured peak power (880 mW, runs/peak_power.rst) the top grid drops 1.43% (VDD) and 1.46% (VSS) to the slices' pins; added to the slice's own drop at 1.25 times (0.68% on each rail, from its full sign-off on the new grid, runs/slice_ir.rst) that is 2.11% and 2.13% against 3% (``make ir-budget``). With straps of their own 0.216 um wide over the credit macros the slice's drop passes in its full sign-off at 8a4e015: 0.42% (VDD) and 0.44% (VSS) against 0.5%, worst at spine cells, and the slice's full sign-off at d1b94e9 passes as a whole (SIGNOFF PASS, 0.425% and 0.442%, runs/slice_ir.rst). On routed run L the block's peak power is 885.4 mW, and at 1.25 times it the top grid to the slices' pins plus the slice's own drop is 1.965% (VDD) and 2.009% (VSS) against 3% (``make ir-budget``, runs/peak_power.rst). The sign-off's own drop check on routed run L, fed from the bumps, misses the top's 1.9%: 5.10% (VDD) and 5.38% (VSS) at the slices' supply points, about four times the project's solve of the same grid in the router's solver (runs/top_route.rst) The top's full sign-off of run L at b448bfc, on the bump array, finds 5.10% (VDD) and 5.38% (VSS) against 1.9% at the middle of a slice. The same grid script in that check's solver (OpenROAD) reads 5.17% and 5.42%, and in the router's solver 1.15% and 1.17%, on the same DEF, loads and resistances: the router's solver, on which the figures above rest, reads about a quarter of the sign-off's. In the sign-off's solver the two-level budget at 1.25 times is 6.97% and 7.31% against 3% (``make ir-budget-signoff-solver``, runs/peak_power.rst); the top grid is not yet sized for the sign-off's figure.
+     - The 2.4% at workload power is shared as 0.5% in the slice and 1.9% in the top. The grid is designed from the bumps in the sign-off's solver: M8 and M9 straps 2 um wide at 1 um spacing, each bump fed on both straps of its rail, an M7 pair over each slice's middle, the slice's M6 supply pins at 5.4 um.
+     - runs/top_grid_dr8.rst (first grid), runs/top_grid_signoff.rst (the drop layer by layer in the sign-off's solver, the new grid), the sign-off's ir check at both levels (runs/top_closure.rst)
+     - open: the slice's own drop passes in the release build (0.299% and 0.268% against 0.5%). The top's drop check did not run to the end on the release build. On run T's grid the sign-off's solver reads 1.87% (VDD) and 1.97% (VSS) against 1.9%, from 5.10% and 5.38% on run L's (runs/top_grid_signoff.rst).
    * - DR9
      - serious
      - About 870 um of wire from the clock pin to a slice pin cost 300 to 420 ps, and a 250 um slice tree to about 8,000 sinks 250 to 300 ps. A 400/200 split missed the 650 ps cap, and the top's boundary registers sat 200 ps early.
-     - LVT buffers on double-width M6 and M7 for trunk and H-tree, a split of 350 ps in the top and 280 ps in the slice, and boundary registers clocked from taps matched to the slice's insertion.
-     - runs/top_route.rst (the top's own trunk, H-tree and region taps, ``flow/top/clock_tree.tcl`` and ``flow/top/clock_balance.tcl``), then the measurement on the flat clock network at both corners (``flow/flat_timing.tcl``)
-     - open: on the flat extracted clock network of routed run L (``make top-flat``, commit 016382a, slice at d1b94e9, runs/top_route.rst) the insertion is 948.7 ps at SS and 626.3 ps at FF against 650, and the skew across slices 12.8 and 11.6 ps against 120 (run G, c9ea680: 971.7 and 631.0 ps, skew 5.3 and 4.3 ps). Since run H the taps are balanced again on the routed, extracted top (``flow/top/clock_rebalance.tcl``), their registers' means at 849 to 866 ps against the slices' 857.6 ps at SS. Double width is not on the width table of M6 and M7; a trunk of the 0.16 um rule was extracted at about the minimum width's resistance (run A), so the trunk runs at the minimum width with double spacing, a BUFx16f every 100 um, at about 45 ps for each 100 um. The slices' pins arrive at about 570 ps and the slice adds 312 ps; the cap needs a faster trunk or a clock entry nearer the middle of the die
+     - An own trunk and H-tree with a BUFx16f every 170 um (the least delay per um at SS), register taps hung from the trunk's end and padded to the slice's insertion, and the slice's tree built for the lowest insertion.
+     - runs/top_clock_dr9.rst (runs M to Q), runs/slice_drc_clock.rst (the slice's tree), flat timing and the sign-off's clocks check of the release run (runs/top_closure.rst)
+     - open: flat insertion 890.4 ps at SS and 599.4 ps at FF in the release build, against 650 ps, skew across slices 8.4 and 7.2 ps against 120 ps (``make top-flat``). Run L had 948.7 ps. The trunk is at its least delay per um, so the cap needs a clock entry nearer the die's middle (R3-7).
    * - DR10
      - minor
      - The plan called the slices lockstep, but ``bk1_ready`` low holds the south row while the north row runs on.
@@ -110,3 +110,63 @@ The plan was reviewed before design work, and every finding below was shown with
      - The marked-up price saturates: a bid is floored at 0 and an ask capped at 2^24 - 1, so such a level ranks last on its side. The reference model applies the same rule.
      - bench run test=cases (case screen_limits: bids under the largest markup, asks at the top of the range)
      - passes on the RTL at both levels; the rule stood in the specification before the review
+   * - R3-1
+     - serious
+     - The top's grid, rebuilt for the sign-off's drop solver, still read 1.87% (VDD) and 1.97% (VSS) against 1.9% on the whole design in that solver, and 2.862% and 3.011% against 3% at 1.25 times with the slice's drop added.
+     - M8 and M9 at the widest strap and least spacing the rules allow, an M7 pair over each slice's middle and a flanking pair, and the slice's M6 supply pins at 5.4 um. The top's sign-off judges the routed design.
+     - runs/top_grid_signoff.rst; the top's sign-off of run T (runs/top_closure.rst)
+     - open: the top's ir check did not end on the release build; VSS stands 0.07 points over in the grid solve
+   * - R3-2
+     - serious
+     - The grid is shaped around the solver's feed of each slice, one node at the middle of each M6 supply pin: the pair over the middle took VDD from 3.65% to 2.29%, and halving the pin pitch gained 0.43 and 0.65 points only because each node carries half the current. No solve spreads a slice's draw over its pins.
+     - None in this design: the sign-off's solver is the reference, and the model is recorded with the grid. A solve with each slice's current spread by its own power map was not run.
+     - runs/top_grid_signoff.rst
+     - open: no solve with the slices' draw spread
+   * - R3-3
+     - serious
+     - A 16 um bump pad covers M9 straps of both rails (a VDD pad spans VSS straps 0.5 to 2.5 um and 3.75 to 5.75 um from its centre), so a pad drawn on M9 would short the rails.
+     - The pad's connection above M9 contacts only the two straps of its own rail, at -1.5 and +4.75 um (VDD) or +1.5 and -4.75 um (VSS) from the bump's centre; the drop analysis feeds each bump there. The specification and the integration notes say so.
+     - doc/spec.rst (power grid), doc/integration.rst
+     - closed in the documents; the package's pad layer is not drawn here
+   * - R3-4
+     - minor
+     - M8 and M9 are at 2 um strap width and 1 um spacing, 64 to 67% of each layer, and about 18 mA enters each VDD bump at 1.25 times peak power. The kit gives no current-density limit.
+     - None, if the rules hold. No current-density limit is assumed, and none is judged.
+     - the top's sign-off DRC of run T (sampled windows, runs/top_closure.rst)
+     - open: the top's DRC did not end on the release build (31 of 874 windows)
+   * - R3-5
+     - minor
+     - The slice's M6 supply pins at 5.4 um take 12.4% of M6 (6.2% before): wire grew 3.7%, setup before the ECO fell from -1.6 to -6.9 ps, and SLVT rose to 26.7% until the ECO's recovery brought it to 24.0% against 25%.
+     - Kept, because the top's drop needs it; the slice's own sign-off judges the cost.
+     - runs/slice_drc_clock.rst; the slice's sign-off (runs/top_closure.rst)
+     - closed: the slice's sign-off of the release build passes every bar with the pins at 5.4 um (setup +24.0 ps at SS, hold +9.7 ps at FF, drop 0.299% and 0.268%, SLVT 24.0%); its verdict failed only on the stale record
+   * - R3-6
+     - minor
+     - The credit memories' vias are clean only because the memory's GDS is empty: its LEF rails are 96 nm, which M4.W.3 forbids, and each via now has one V4 cut where it had two.
+     - flow/check_macro_vias.py fails the slice's final stage on any M4 over the memories that the rules forbid; a real memory's rails must be checked again.
+     - runs/slice_drc_clock.rst; the top's sign-off DRC of run T
+     - the slice's DRC of the release build passes (84 windows) and ``flow/check_macro_vias.py`` passes 10,104 vias over 12 macros; the top's DRC did not end
+   * - R3-7
+     - serious
+     - The far slices' clock pins lie about 1,028 um of wire from the clock pin at the northwest corner. At the least delay per um (43.5 to 47 ps each 100 um at SS) and the slice's own tree, the insertion cannot fall under about 850 ps against 650 ps.
+     - None within this pin plan: a clock entry at the middle of the north edge would cut the path to about 540 um, an interface change.
+     - runs/top_clock_dr9.rst; flat timing of run T (runs/top_closure.rst)
+     - open: flat insertion 890.4 ps at SS and 599.4 ps at FF in the release run, skew across slices 8.4 and 7.2 ps (``make top-flat``)
+   * - R3-8
+     - serious
+     - The wide trunk was dropped on the sign-off's extraction, which holds one resistance per layer: a 200 um M7 wire reads 2,502 ohm at 0.032 um and 2,504 ohm at 0.16 um, where the router's extraction reads 500.8 ohm at 0.16 um. In silicon such a trunk would be faster.
+     - None in this design: the sign-off's extraction is the reference. A trunk held to M6 and M7 on the wide rule was not tried.
+     - runs/top_clock_dr9.rst
+     - open
+   * - R3-9
+     - serious
+     - The port registers were balanced at SS only: in run Q 0 of 691 were over 41.65 ps from the mean at SS, but 45 at TT and 237 at FF, the input ports' registers on the west taps, reached through 27 to 42 padding buffers.
+     - The west taps fed from the trunk as it passes down the west column, with the balance weighed at SS and FF, is not built yet.
+     - runs/top_clock_dr9.rst; the top's sign-off clocks item of run T
+     - open: not judged on the release build (the top's clocks item did not run)
+   * - R3-10
+     - minor
+     - The taps were balanced for the slice of 311.8 ps; the new slice's tree (273.1 ps) moves the target about 39 ps earlier, and the trunk is never padded, so a late tap would sit behind the slices' registers.
+     - The balance reads the slice's insertion from its views, so run T is balanced to the new slice.
+     - the balance log and the top's sign-off of run T
+     - closed: the release run's routed balance aims at 780.4 ps (slice pins 507.3 ps plus the slice's 273.1 ps), and its taps' register means lie at 772.0 to 807.1 ps

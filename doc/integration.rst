@@ -4,12 +4,12 @@ Integration notes
 
 fxagg is a hard block of 944.624 by 453.6 um in ASAP7, fed from the package's bump array over its whole area. It holds eight copies of the hardened slice ``fxagg_slice`` (208.656 by 199.8 um, 12 SRAM macros each) in two rows, with the top's own logic in the west column, the margins, the middle channel and the east column. Ladder and fill ports are on the west edge, book ports on the east edge, and AHB-Lite and test pins on the south edge. Its function, floorplan and clocking are given in the fxagg specification, and its ports, registers and reset behaviour in fxagg interfaces.
 
-Every figure below names the run that made it. No release run has been made yet, so every figure is from run L of the top and the slice it was built on, both built from commit 016382a, and must be replaced from the release run. Both went through the full sign-off at b448bfc, where the slice passed and the top stayed open: its open items are listed in README.md, section Status.
+Every figure below is from the release build of 1.0 (``make signoff`` of a clean checkout; README.md, section Release 1.0) unless it names another run. The open items are listed at the end and in README.md, section Open.
 
 Pins
 ====
 
-Signal pins are placed by ``flow/top/pins.tcl``, in name order within a group and bus bits in index order. Positions are pin centres along the edge, from the final DEF of run L.
+Signal pins are placed by ``flow/top/pins.tcl``, in name order within a group and bus bits in index order. Positions are pin centres along the edge, from the final DEF of the release build (the same as run L's).
 
 ========================= ===== ===== ============================================ =====================================
 edge                      layer pins  signals                                      position (um)
@@ -41,23 +41,23 @@ shift    100 MHz    both clock ports, each under its own name         in ``shift
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock. The block has no clock output and generates no clock. Inside the block ``clk`` runs on a trunk and H-tree to the eight slice clock pins, and the top's registers hang from taps padded to the slices' own insertion, so that the registers on both sides of a slice port see the same edge.
 
-The port budgets below count from the mean clock arrival at the top's registers, so a neighbour's register must be clocked at that arrival to see the full budget. A neighbour clocked earlier or later by some amount gains or loses that amount on one side of the port. The arrivals are counted from an ideal edge at the ``clk`` pin, so the chip's own driver adds its delay. ``make handoff`` wrote them for run L (``clock_CORNER.rpt`` of the top):
+The port budgets below count from the mean clock arrival at the top's registers, so a neighbour's register must be clocked at that arrival to see the full budget. A neighbour clocked earlier or later by some amount gains or loses that amount on one side of the port. The arrivals are counted from an ideal edge at the ``clk`` pin, so the chip's own driver adds its delay. ``make handoff`` wrote them for the release build on the flow's extraction (``clock_CORNER.rpt`` of the top):
 
 =============================================== ============================ ============================ ============================
 registers, mean arrival (range), ps             SS                           TT                           FF
 =============================================== ============================ ============================ ============================
-ladder port registers (194)                     737.4 (735.8 to 783.5)       547.6 (546.2 to 577.4)       437.5 (436.0 to 456.1)
-fill port registers (43)                        703.8 (699.3 to 782.2)       518.6 (515.1 to 576.2)       410.7 (407.8 to 454.9)
-``bk0`` port registers (229)                    794.5 (662.7 to 797.1)       619.3 (521.4 to 621.3)       520.0 (436.9 to 522.7)
-``bk1`` port registers (229)                    795.4 (664.4 to 798.8)       620.1 (527.6 to 622.5)       521.0 (448.7 to 523.7)
-all of the top's registers on ``clk`` (16,289)  793.3 (699.3 to 875.7)       601.2 (515.1 to 668.5)       490.5 (407.8 to 556.2)
-slice clock pins, ``u_slice0`` to ``u_slice7``  493.6 to 505.4               392.4 to 403.8               334.8 to 345.4
-AHB port registers on ``hclk`` (90)             197.3 (195.5 to 199.7)       154.7 (152.8 to 156.8)       130.5 (128.2 to 132.9)
+ladder port registers (194)                     713.1 (711.8 to 728.1)       529.5 (528.4 to 539.2)       422.5 (421.2 to 428.0)
+fill port registers (43)                        714.4 (712.8 to 728.0)       526.5 (525.0 to 539.0)       416.8 (415.3 to 427.8)
+``bk0`` port registers (229)                    713.8 (582.5 to 717.5)       569.1 (474.7 to 574.7)       484.8 (411.2 to 490.6)
+``bk1`` port registers (229)                    714.5 (583.7 to 718.0)       570.3 (476.3 to 575.4)       486.4 (412.9 to 491.7)
+all of the top's registers on ``clk`` (16,289)  723.6 (705.6 to 821.9)       564.8 (521.1 to 652.8)       472.4 (410.6 to 556.3)
+slice clock pins, ``u_slice0`` to ``u_slice7``  459.2 to 467.0               378.4 to 385.5              330.8 to 337.5
+AHB port registers on ``hclk`` (90)             206.1 (198.4 to 211.0)       159.2 (153.4 to 162.9)       132.7 (128.1 to 136.2)
 =============================================== ============================ ============================ ============================
 
-The slice adds its own insertion behind its clock pin: 311.8 ps at SS, 243.9 ps at TT and 204.7 ps at FF on average, with 40 to 43 ps from first to last register (the slice's ``clock_CORNER.rpt``). Flat timing of run L over both levels' final netlists and parasitics (``make top-flat``, runs/top_route.rst, section Own checks of run L) puts the latest register at 948.7 ps at SS and 626.3 ps at FF, with the slices' mean arrivals within 12.8 and 11.6 ps of each other. The insertion cap of 650 ps is therefore not met at SS.
+The slice adds its own insertion behind its clock pin: 273.1 ps at SS, 206.8 ps at TT and 169.7 ps at FF on average, with 27 to 34 ps from first to last register (the slice's ``clock_CORNER.rpt``). Flat timing over both levels' final netlists and parasitics (``make top-flat`` in the release run) puts the latest register at 890.4 ps at SS and 599.4 ps at FF, with the slices' mean arrivals within 8.4 and 7.2 ps of each other. The insertion cap of 650 ps is therefore not met at SS; it cannot be met from a clock pin at the northwest corner (doc/design_review.rst, R3-7).
 
-The ladder and fill port registers are clocked 56 and 90 ps before the mean at SS (53 and 80 ps at FF). Their inputs lose that much of the time left inside, and ``lad_ready`` and ``fil_ready`` reach a neighbour clocked at the mean that much early, which it must absorb as hold margin. Run L's flat timing misses hold at four output ports by up to 49.8 ps at FF, and its sign-off finds 233 of the 691 registers on port paths more than 41.65 ps from the mean at SS (runs/top_route.rst).
+The taps are balanced at SS, where the port registers lie within 11 ps of the top's mean. At TT and FF the ladder and fill registers come 35 to 56 ps before the mean, because the padding buffers of the west column's taps shrink faster than the wires from SS to FF; ``lad_ready`` and ``fil_ready`` then reach a neighbour clocked at the mean that much early, which it must absorb as hold margin. The sign-off's clocks item of the release run is in the README.
 
 Port timing
 ===========
@@ -90,18 +90,21 @@ item                        value
 =========================== ==============================================================================
 bump array                  19 columns by 9 rows at 50 um pitch, centred on the die, the first bump at
                             (22.312, 26.8) um
-pads                        16 um, landing on M9
+pads                        16 um; each pad's connection above M9 must contact only its own rail's two
+                            straps (VDD at -1.5 and +4.75 um, VSS at +1.5 and -4.75 um from the bump's
+                            centre), because straps of both rails run under every pad
 assignment                  checkerboard: bump (i, j) is VDD when i + j is even, 86 VDD and 85 VSS bumps
-M9 (vertical), M8           1.6 um straps, one VDD and one VSS strap 2.0 um either side of every bump line
-(horizontal)                (VDD on the low side), and five more pairs between neighbouring lines, 8.33 um
-                            pitch per rail
-M7                          0.544 um straps at 5.4 um pitch, crossing every slice onto its M6 supply pins
+M9 (vertical)               2 um straps at 1 um spacing, eight VDD and VSS pairs per bump pitch, the VDD
+                            strap 1.5 um west and the VSS strap 1.5 um east of every bump column
+M8 (horizontal)             2 um straps at 1 um spacing, a pair every 6 um
+M7                          0.544 um straps, a pair every 5.417 um, one pair over each slice's middle and
+                            one more beside it, crossing every slice onto its M6 supply pins (5.4 um pitch)
 M1, M2                      cell rails
 =========================== ==============================================================================
 
 The bump array is generated by ``flow/top/pdn.tcl``, and ``signoff/fxagg.bumps.toml`` lists its landing points. The LEF's VDD and VSS pins are only the ends of the M7 to M9 straps at the die's edges, and the block must not be fed through them.
 
-The package must supply the peak power of the sustained workload: 885.4 mW in run L (eight slices at 108.15 mW, about two thirds of it in their macros, and 20.21 mW in the top's own cells), about 1.26 A at 0.7 V, and 1,106.8 mW (1.58 A, about 18 mA a VDD bump) at 1.25 times that power, where the static drop limit applies (runs/peak_power.rst). The limit is 3% per rail from the bumps to the cells, with the bumps taken as ideal sources, so the package's own drop is not part of it. At 1.25 times run L's power the router's drop solver finds 1.965% (VDD) and 2.009% (VSS), and the sign-off's solver finds 6.969% and 7.308% on the same layout. The sign-off's figure counts, and it is open.
+The package must supply the peak power of the sustained workload: about 889 mW (eight slices at 108.58 mW in the release build, about two thirds of it in their macros, and 20.21 mW in the top's own cells as measured in run L), about 1.27 A at 0.7 V, and about 1,111 mW (1.59 A, about 18 mA a VDD bump) at 1.25 times that power, where the static drop limit applies (runs/peak_power.rst). The limit is 3% per rail from the bumps to the cells, with the bumps taken as ideal sources, so the package's own drop is not part of it. The sign-off's drop figures of the released layout are in the README; the grid was rebuilt for the sign-off's solver after run L, on which that solver read 6.969% (VDD) and 7.308% (VSS) at 1.25 times (runs/top_grid_signoff.rst).
 
 Resets
 ======
@@ -127,7 +130,7 @@ The ladders are empty after reset, so books list only providers that have quoted
 Test
 ====
 
-Scan test is run with ``test_mode`` at 1, which also bypasses the core reset synchronizer so that ``rst_n`` acts as an ordinary input on ``clk``. ``scan_en`` at 1 selects shift and enables every clock gate. Both clock ports carry the 100 MHz shift clock. There are 20 chains with 125,314 flops in all (run L, ``make gatesim-scan``), none mixing clocks:
+Scan test is run with ``test_mode`` at 1, which also bypasses the core reset synchronizer so that ``rst_n`` acts as an ordinary input on ``clk``. ``scan_en`` at 1 selects shift and enables every clock gate. Both clock ports carry the 100 MHz shift clock. There are 20 chains with 125,314 flops in all (release build, ``make gatesim-scan``), none mixing clocks:
 
 =============== ========== ================ ==================================================
 chain           clock      flops            flops of
@@ -140,7 +143,7 @@ chain           clock      flops            flops of
 19              ``hclk``   121              the top's ``hclk`` registers
 =============== ========== ================ ==================================================
 
-The top's chain lengths are those of the stitch in run L's placement. Chain 17 is the longest, so a full load takes 12,240 shift cycles (122.4 us at 100 MHz). The kit's scan flop has only an inverted output, so a chain's output may be the inverse of its input: the slice's chain 0 inverts and its chain 1 does not (runs/gatesim.rst), and the chain trace of ``make gatesim-scan`` gives each chain's parity.
+The top's chain lengths are those of the stitch in the release build's placement (the same as run L's). Chain 17 is the longest, so a full load takes 12,240 shift cycles (122.4 us at 100 MHz). The kit's scan flop has only an inverted output, so a chain's output may be the inverse of its input: the slice's chain 0 inverts and its chain 1 does not (runs/gatesim.rst), and the chain trace of ``make gatesim-scan`` gives each chain's parity.
 
 The memories are tested by BIST, run from the host over AHB in functional mode:
 
@@ -180,7 +183,7 @@ clock       ``clock_CORNER.rpt``                       the slice's copied from i
 manifest    ``manifest.sha256``                        the digest of every file, for a copied file that of its source
 =========== ========================================== ===================================================================
 
-No view has been released yet. On run L's results ``make handoff`` wrote every file above and read it back in 288 s on 2 threads (about 75 s for the views, the rest for the read-back), with at most 3.1 GB, on a machine that other jobs kept busy.
+The released views are those that ``make handoff`` wrote from the release build (README.md, section Release 1.0): it wrote every file above and read it back in 503 s on 2 threads, beside the sign-off runs (``handoff check: read 8 LEF, 6 views' Liberty, both netlists linked, 3 + 3 SPEF, 3 SDC``).
 
 Note the following about the views:
 
@@ -193,4 +196,9 @@ Note the following about the views:
 Open items
 ==========
 
-The items that keep the top from sign-off (timing, slews, port-register skew, static drop, DRC inside the credit memories and the wells item) are listed in README.md, section Status, each with its row in ``signoff/pending``.
+The block is not signed off at release 1.0. The items that keep it open are listed in README.md, section Open, and each of the top's stands in ``signoff/pending`` with its figure. For integration they mean the following:
+
+- Setup at SS misses on a few cross-die configuration paths inside the block. The ports' budgets above are met.
+- The clock insertion of 890.4 ps at SS (599.4 ps at FF) is over the 650 ps that the chip's clock plan allows, and the chip's own tree must balance against the arrivals in the clock table.
+- At TT and FF the ladder and fill port registers are clocked before the mean, and a neighbour must allow for it as hold margin.
+- The top's static drop misses its 1.9% share. The package's bumps are taken as ideal sources.

@@ -366,9 +366,9 @@ outer         ``fil_*``, ``cfg_*``, ``bist_*``, ``mem_busy``, ``idle``, ``bk_*``
 Clocking
 ========
 
-``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin to the middle of the middle channel, and an H-tree from there to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The trunk runs about 200 um south and 390 um east, and the longest branch of the H-tree about 280 um, so each slice pin is about 870 um of wire from the clock pin (estimates from the floorplan). The H-tree gives the near and far slices equal wire. Trunk and H-tree use LVT buffers at double spacing on the next width that the layers' width tables allow above the minimum, 0.16 um on M6 and M7 and 0.12 um on M4 and M5, because they allow no double width. At the minimum width a buffered trunk costs about 45 ps for each 100 um at the slow corner, so the far slices' pins would be clocked at about 570 ps. A trunk of the wider rule, a buffer every 250 um, was clocked at about 340 ps by the placement estimate, but once routed its nets were extracted at about the minimum width's resistance and the pins arrived near 620 ps. As built, the trunk and H-tree run at the minimum width with double spacing, a BUFx16f every 100 um, down the west column and along the channel to the middle, and the slice pins are clocked at about 570 ps at the slow corner (run record Top clock tree, routing and GDS). With the slice's own 312 ps the insertion is about 970 ps, over the cap of 650 ps.
+``clk`` enters at the northwest corner, from the PLL beside the feed SerDes. The top's tree is a trunk from the pin down the west column and along the middle channel, and an H-tree from the channel's middle to the clock pins of the eight slices, which sit at the middle of each slice's inner edge. The farthest slice pins lie about 1,028 um of wire from the clock pin. Trunk and H-tree use LVT buffers (BUFx16f) at double spacing and the minimum width, one every 170 um, the spacing of least delay per um at the slow corner from the buffer's drive and input capacitance and the wire's extracted resistance and capacitance; at that spacing the trunk costs 43.5 to 47 ps for each 100 um. The layers' width tables allow no double width, and the next width (0.16 um on M6 and M7) buys nothing at sign-off, because the extraction rules hold one resistance per layer for every width (a 200 um M7 wire reads 2,502 ohm at 0.032 um and 2,504 ohm at 0.16 um). The slice pins are clocked at about 520 ps at the slow corner, and with the slice's own tree the insertion is about 850 ps or more, over the cap of 650 ps, which a clock entry at the northwest corner cannot meet with this die (run record Top clock insertion, port registers and cross-die setup).
 
-The top's registers are clocked from taps delayed to match the slice's own insertion, 279.6 ps after the slice pin at the slow corner, so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, each clock gate stands at the centre of its registers, and each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion. The padding is set once on placement parasitics and set again on the routed, extracted top, where the routed trunk is faster than placement prices it and unevenly so: in run L the taps' register means lie within 849 to 866 ps of the slices' 857.6 ps at the slow corner, and the flat insertion is 948.7 ps (run record Top clock tree, routing and GDS). The feeders to the taps take the same wide wires.
+The top's registers are clocked from taps delayed to match the slice's own insertion after the slice pin at the slow corner (read from the slice's timing views), so that a top register and the slice register across a port see the same edge. Without the taps they would run about 200 ps ahead of the slice registers and take that from the boundary paths. Each of 17 regions (three in the west column, four in each margin and in the channel, two in the east column) has one tap for its clock gates and one for its ungated registers, and each clock gate stands at the centre of its registers. The register taps hang from the trunk's end in the middle of the channel, north and south alike, so that registers on either side of the die share most of their clock path; only the west column's taps have a feeder of their own from the root. Each tap is padded with buffers until its registers' mean arrival meets the slices' pins plus the slice's insertion, and each clock gate is padded to its tap's latest gate. The padding is set once on placement parasitics and again on the routed, extracted top; the slices' trunk is never padded for a late tap. The port registers are thereby aimed at the mean arrival of all registers at the slow corner.
 
 ``hclk`` reaches only the AHB bridge at the southwest corner. It is asynchronous to ``clk``, and every crossing goes through the request and acknowledge handshake of the bridge.
 
@@ -453,7 +453,7 @@ Each slice has two chains, which end on slice pins at the outer edge. In the RTL
 Power grid
 ==========
 
-VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, so each rail's bumps are 100 um apart along a row or column, about 64 per rail (an estimate). M9 and M8 carry power only. Every bump column and row has one wide strap per rail beside it, and each bump lands on its own rail's strap. Five more strap pairs run between neighbouring bump lines on M8 and M9, a pitch of 8.33 um per rail, because one pair per bump line dropped 10.8% against the top's share of 1.9% at an estimated 1.23 W (runs/top_grid_dr8.rst). M7 straps cross every slice and meet the slice's M6 power pins. In the slice the M5 straps run at a 2.7 um pitch over the macro columns and at 3.6 um over the spines, each credit macro has M5 straps of its own at 2.7 um, 0.216 um wide, with a VDD strap over the macro's middle, and the M6 straps run at a uniform 10.8 um pitch and form the slice's power pins. With straps 10.8 um apart over the spines the slice dropped 1.5% at the credit macros and 1.2% at the spine cells, against its share of 0.5%. At 2.7 um over the spines the global route overflowed three times as many gcell edges and the routed slice missed setup, so the spines keep 3.6 um (run record Slice static drop). The grid is tried against the bumps, with an estimated power, from the first floorplan on. The IR shares are derived under Sizes and margins.
+VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole die, 19 by 9 bumps (86 VDD, 85 VSS). M9 and M8 carry power only, as straps 2 um wide at 1 um spacing, the widest and closest that the design rules allow: M9 has eight pairs for each bump pitch, with the VDD strap 1.5 um west and the VSS strap 1.5 um east of every bump column, and M8 has a pair every 6 um. Under each 16 um pad lie straps of both rails, so the pad's own connection above M9 must contact only the two straps of its rail (VDD at -1.5 and +4.75 um from a VDD bump's centre, VSS at +1.5 and -4.75 um from a VSS bump's centre); the drop analysis feeds each bump along those two straps. M7 straps (0.544 um) cross every slice as a pair every 5.417 um, a fortieth of the slice column pitch, placed so that one pair straddles the middle of each slice, with one more pair per slice column beside it, and meet the slice's M6 power pins. The sign-off's drop solver feeds each slice's current into one node at the middle of each of its M6 supply pins, so the pair at the middle and the number of pins set the worst drop; on run L's grid (1.6 um straps, six pairs per bump pitch) it read 5.10% and 5.38% (run record Top grid in the sign-off's drop solver). In the slice the M5 straps run at a 2.7 um pitch over the macro columns and at 3.6 um over the spines, each credit macro has M5 straps of its own at 2.7 um, 0.216 um wide, whose vias onto the macro's M4 rails draw 72 nm of M4 (the rails' 96 nm, an even multiple of the minimum width, is forbidden), and the M6 straps run at a uniform 5.4 um pitch and form the slice's power pins. With straps 10.8 um apart over the spines the slice dropped 1.5% at the credit macros and 1.2% at the spine cells, against its share of 0.5%. At 2.7 um over the spines the global route overflowed three times as many gcell edges and the routed slice missed setup, so the spines keep 3.6 um (run record Slice static drop). The IR shares are derived under Sizes and margins.
 
 Size
 ====
