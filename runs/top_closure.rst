@@ -104,7 +104,7 @@ clock, power or drop figure for the top on the release build. The figures in
 ``signoff/pending`` are from the partial runs on the same layout built at 3056ac4 (setup -28.8 ps
 at SS, hold +7.1 ps at FF, 1 slew pin at 0.360 ns) and from the grid solves of
 runs/top_grid_signoff.rst._JOBS=8`` on a clean checkout
-of commit c8d817d (``/work/rel``), started at 11:50 UTC on a machine of 15 cores and 47 GB. The
+of commit c8d817d, started at 11:50 UTC on a machine of 15 cores and 47 GB. The
 slice reached its views at 12:02 and the top its GDS at 12:17, both figure for figure as above
 (slice routed setup +5.7 ps at SS and hold +9.8 ps at FF, SLVT 24.0% of 97,058 cells; top after
 the ECO -5.9 ps setup, TNS -9.9 ps, hold +24.1 ps at SS and +3.8 ps at FF, 0 router violations,
