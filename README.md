@@ -60,7 +60,7 @@ from the release build in 503 s (doc/integration.rst).
 | top routed (flow extraction) | met | setup -5.9 ps at SS (TNS -9.9 ps), hold +3.8 ps at FF, 0 router violations | `make signoff`, top ECO stage |
 | top flat timing, both netlists | met | setup -73.9 ps at SS (func, bist), hold +8.0 ps at FF; shift +4,094.9 ps | `make top-flat` |
 | clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 890.4 ps and 8.4 ps at SS, 599.4 ps and 7.2 ps at FF | `make top-flat` |
-| top sign-off | SIGNOFF PASS | not signed off: the release build's full run did not end (above); partial sign-off runs on this layout (3056ac4, the same layout) read setup -28.8 ps at SS, hold met, 1 slew pin | top sign-off |
+| top sign-off | SIGNOFF PASS | not signed off: the release build's full run did not end (above); a partial sign-off run of the release build reads setup -28.8 ps at SS (slack OPEN), 1 slew pin (electrical OPEN) | top sign-off |
 | peak power | recorded | 108.58 mW a slice (TT, sign-off of the release build); the top's own cells not measured on the release build (20.21 mW in run L); the block about 889 mW | runs/peak_power.rst |
 | drop at 1.25 times peak power, both levels | at most 3% | not judged on the release build: the top's power and drop checks did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver`; runs/peak_power.rst |
 | die | 428,482 um2 | 428,481 um2 (944.624 x 453.6 um) | sign-off size |
@@ -69,11 +69,11 @@ from the release build in 503 s (doc/integration.rst).
 
 Each open item of the top stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-- Top timing at SS (`fxagg:slack`): -28.8 ps at SS at 6 ends in func and bist (cfg_rdata[99] into u_config.row_rdata[3]), in a partial sign-off run on this layout; hold met. The clock paths of these cross-die
+- Top timing at SS (`fxagg:slack`): -28.8 ps at SS at 6 ends in func and bist (cfg_rdata[99] into u_config.row_rdata[3]), in the partial sign-off run of the release build. The clock paths of these cross-die
   configuration registers part near the root, and the 5% derate on about 890 ps of clock costs
   more than the slack that the flow's extraction leaves (-5.9 ps). Flat timing over both netlists
   reads -73.9 ps.
-- Top slew (`fxagg:electrical`): 1 pin, load_slew34047/A, at 0.360 ns at SS against 0.32 ns, an HB1xp67 at the end of a 203 um M7 net across u_slice5. The routed repair reads the slews of such long nets
+- Top slew (`fxagg:electrical`): 1 pin, load_slew34047/A, at 0.360 ns at SS against 0.32 ns in the partial sign-off run of the release build, an HB1xp67 at the end of a 203 um M7 net across u_slice5. The routed repair reads the slews of such long nets
   from the flow's extraction, about half of the sign-off's.
 - Port registers against the mean clock arrival (`fxagg:clocks`): in run Q, with the tree of this layout, 0 of 691 registers over 41.65 ps at SS, 45 at TT and 237 at FF; not yet judged on this layout. The taps are
   balanced at SS. The west column's padding buffers shrink faster than the wires towards FF.
