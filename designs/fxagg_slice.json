@@ -45,7 +45,8 @@
       "+test=bist",
       "+test=screen",
       "+test=norate",
-      "+test=fill_bank"
+      "+test=fill_bank",
+      "+test=status_crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -121,7 +121,7 @@ The slave follows AMBA 3 AHB-Lite. A transfer is taken in its address phase on a
 
 Only word accesses are allowed. A transfer with ``hsize`` other than 2, with ``haddr[1:0]`` not zero, to an unmapped address, or a write to a read-only register gets the two-cycle ERROR response and has no effect. ``hrdata`` is zero except in the last data-phase cycle of an OKAY read.
 
-ID, STATUS and PARAMS are answered in the ``hclk`` domain with no wait state and can be read in every state of the core. Every other register is in the core domain and is reached through the request and acknowledge crossing. These accesses are not posted. The response is given once the core has carried out the access, after a varying number of wait states. They get ERROR while the core is in reset or in the clear that follows it (``core_up`` low).
+ID, STATUS and PARAMS are answered in the ``hclk`` domain with no wait state and can be read in every state of the core. Every other register is in the core domain and is reached through the request and acknowledge crossing. These accesses are not posted. The response is given once the core has carried out the access, after a varying number of wait states. They get ERROR while the core is in reset or in the clear that follows it (``core_up`` low). The bridge sees ``core_up`` through STATUS, so core-domain accesses may get ERROR until the STATUS lag (see Register map) after the readies rise.
 
 In the core domain an access that needs no slice is acknowledged on the eighth ``clk`` edge after the request reaches the core's synchronizer: two edges for the synchronizer, one to take the request, one to select the read sources and copy the index beside the rate table, one to read the table into a register there, one to carry that register toward the configuration unit, one to collect it, and one that carries out the access and raises the acknowledge. A MARKUP write or CREDIT access waits for the slices as well. The acknowledge then passes the bridge's own synchronizer.
 
@@ -153,7 +153,7 @@ bit   STATUS field   meaning
 4     ``clear_busy`` the memory clear after a core reset is running (the clear after BIST shows as ``bist_busy``)
 ===== ============== ====================================================================
 
-STATUS is built from synchronized copies and may lag the core by a few ``hclk`` cycles.
+Each STATUS read shows one state of the core. A change in the core shows in every STATUS read whose address phase comes 40 ns or more after the ``clk`` edge that makes it (the status register, the crossing's handshake and its synchronizers, at the specified clocks). After a fabric reset, STATUS reads 0 until the first word has crossed, at most 40 ns after ``hresetn`` rises.
 
 A CONTROL write with bit 0 set starts BIST, as a flag check when bit 1 is also set. A write with bit 0 clear has no effect. A start while ``bist_busy`` is high gets ERROR and has no effect.
 

@@ -396,7 +396,7 @@ Fabric reset
 Crossings
 ---------
 
-Between ``hclk`` and ``clk`` the bridge uses a four-phase request and acknowledge, each level passing a two-flop ``fxagg_sync``. Address, write data and read data are held stable while the request or acknowledge is up, so they cross as qualified data. The status bits read in the ``hclk`` domain pass their own two-flop synchronizers.
+Between ``hclk`` and ``clk`` the bridge uses a four-phase request and acknowledge, each level passing a two-flop ``fxagg_sync``. Address, write data and read data are held stable while the request or acknowledge is up, so they cross as qualified data. The acknowledge's two levels (``ack`` and ``ack_busy``) change one at a time and at least a ``clk`` cycle apart, and the bridge acts only on ``ack`` alone and on both low, so each passes a synchronizer of its own. The core's status register changes several bits at once, so it crosses as one held word by a second four-phase handshake. The ``hclk`` side raises a request, the ``clk`` side copies the status register into the held word and raises its acknowledge, and the ``hclk`` side loads the word once it sees that acknowledge and drops the request. A new request waits until the last one has been low for four ``hclk`` cycles and the acknowledge is seen low, which also covers a request cut short by a fabric reset. The ``clk`` side has no reset, so STATUS follows the core through a core reset. A fabric reset clears the loaded word, and until the first word has crossed STATUS reads 0 and core-domain accesses wait. Every STATUS read therefore shows one state of the core, within the lag given in fxagg interfaces, section Register map.
 
 Modes
 =====

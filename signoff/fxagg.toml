@@ -67,13 +67,19 @@ modes = ["func", "bist"]
 reason = "core reset from outside, asserted at any time; both edges pass a two-flop synchronizer"
 
 # Between hclk and clk the bridge uses a four-phase request and acknowledge, each level through a
-# two-flop synchronizer, and the status bits read in the hclk domain pass their own; address,
-# write data and read data stay stable while the request or acknowledge is up (specification,
-# section Crossings).
+# two-flop synchronizer; address, write data and read data stay stable while the request or
+# acknowledge is up. The status word crosses by a handshake of its own, held while its
+# acknowledge is up (specification, section Crossings).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req", "u_config.ack", "u_config.ack_busy", "u_config.core_status"]
-reason = "the request and acknowledge levels and the status bits, each through a two-flop synchronizer"
+from = ["u_bridge.req", "u_config.ack", "u_config.ack_busy", "u_bridge.status_request", "u_bridge.status_taken"]
+reason = "the request and acknowledge levels of both handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.status_word"]
+to = ["u_bridge.status"]
+reason = "the status word, held from the clk edge that raises status_taken until the request falls, and taken on its synchronized level"
 
 [[crossing]]
 scheme = "qualified"

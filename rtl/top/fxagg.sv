@@ -313,6 +313,7 @@ module fxagg
   fxagg_ahb_bridge u_bridge (
     .hclk        (hclk),
     .hresetn     (hresetn),
+    .clk         (clk),
     .hsel        (hsel),
     .htrans      (htrans),
     .hwrite      (hwrite),

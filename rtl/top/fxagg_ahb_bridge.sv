@@ -3,6 +3,7 @@ module fxagg_ahb_bridge
 (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        clk,
 
   input  logic        hsel,
   input  logic [1:0]  htrans,
@@ -28,7 +29,7 @@ module fxagg_ahb_bridge
   input  logic        ack_err,
   input  logic [31:0] ack_rdata,
 
-  // {clear_busy, bist_pass, bist_done, bist_busy, core_up}
+  // {clear_busy, bist_pass, bist_done, bist_busy, core_up}, on clk
   input  logic [4:0]  core_status
 );
 
@@ -40,12 +41,12 @@ module fxagg_ahb_bridge
 
   localparam logic [31:0] PARAMS_VALUE = {16'(TAKERS), 8'(SLICES), 5'd0, 3'(PROVIDERS_PER_CYCLE)};
 
-  // the crossing inputs are plain flops, so they stay current through a fabric reset
+  // The acknowledge pair changes one bit at a time, a clk cycle apart, and only ack alone and
+  // both low are acted on, so it passes two plain synchronizers. They stay current through a
+  // fabric reset.
   logic [1:0] answer;
   logic       ack_seen;
   logic       busy_seen;
-  logic [4:0] status;
-  logic       core_up;
 
   fxagg_sync #(
     .WIDTH     (2),
@@ -57,18 +58,74 @@ module fxagg_ahb_bridge
     .q     (answer)
   );
 
-  fxagg_sync #(
-    .WIDTH     (5),
-    .USE_RESET (1'b0)
-  ) u_status_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (core_status),
-    .q     (status)
-  );
-
   assign ack_seen = answer[0];
   assign busy_seen = answer[1];
+
+  // status crossing
+  // core_status changes several bits at once, so it crosses as one held word: the hclk side
+  // raises status_request, the clk side copies core_status into status_word and raises
+  // status_taken, and the hclk side loads the word once it sees status_taken. The clk side has
+  // no reset and keeps answering through a core reset. A new request waits until the last one
+  // has been low for four hclk cycles and status_taken is seen low, which also covers a request
+  // cut short by a fabric reset.
+  logic       status_request;
+  logic       status_request_seen;
+  logic       status_taken;
+  logic       status_taken_seen;
+  logic [4:0] status_word;
+  logic [2:0] status_settle;
+  logic       status_valid;
+  logic [4:0] status;
+  logic       core_up;
+
+  fxagg_sync #(
+    .WIDTH     (1),
+    .USE_RESET (1'b0)
+  ) u_status_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (status_request),
+    .q     (status_request_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    status_taken <= status_request_seen;
+    if (status_request_seen && !status_taken) begin
+      status_word <= core_status;
+    end
+  end
+
+  fxagg_sync #(
+    .WIDTH     (1),
+    .USE_RESET (1'b0)
+  ) u_status_taken_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (status_taken),
+    .q     (status_taken_seen)
+  );
+
+  // STATUS reads 0 after a fabric reset until the first word arrives
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_request <= 1'b0;
+      status_settle <= '0;
+      status_valid <= 1'b0;
+      status <= '0;
+    end else if (status_request) begin
+      if (status_taken_seen) begin
+        status_request <= 1'b0;
+        status_settle <= '0;
+        status_valid <= 1'b1;
+        status <= status_word;
+      end
+    end else if (status_settle != 3'd4) begin
+      status_settle <= status_settle + 3'd1;
+    end else if (!status_taken_seen) begin
+      status_request <= 1'b1;
+    end
+  end
+
   assign core_up = status[0];
 
   // address phase decode
@@ -152,7 +209,7 @@ module fxagg_ahb_bridge
       IDLE, ERROR_LAST: begin
         state_next = IDLE;
         if (accept) begin
-          if (!legal || (core_access && !core_up)) begin
+          if (!legal || (core_access && status_valid && !core_up)) begin
             state_next = ERROR_FIRST;
           end else if (core_access) begin
             state_next = WAIT_CORE;
@@ -163,9 +220,9 @@ module fxagg_ahb_bridge
         state_next = ERROR_LAST;
       end
       WAIT_CORE: begin
-        if (!core_up) begin
+        if (status_valid && !core_up) begin
           state_next = ERROR_FIRST;
-        end else if (can_start) begin
+        end else if (status_valid && can_start) begin
           state_next = LOAD;
         end
       end

@@ -476,6 +476,10 @@ module fxagg_config
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) state == COLLECT |-> $past(state == PREPARE, 3) && $past(index, 3) == index)
     else $error("rate read register taken apart from its index");
+
+  // the bridge synchronizes ack and ack_busy bit by bit
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(rst_n) |-> !($changed(ack) && $changed(ack_busy)))
+    else $error("ack and ack_busy changed in the same cycle");
 `endif
 
   assign bist_check = check_far;
