@@ -1,19 +1,24 @@
 #!/usr/bin/env python3
 """Fail on a routed level's router violations or open nets, or on negative routed setup or hold
-slack that signoff/pending does not list."""
+slack that signoff/pending does not list for that check and corner."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-from check_slack import pending_rows
+from check_slack import matches, pending_rows
 
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
 COMPLETE = re.compile(r"Complete detail routing")
 ROUTED = re.compile(
     r"^routed (\S+): setup (-?[\d.]+) ps \(TNS (-?[\d.]+)\), hold (-?[\d.]+) ps \(TNS (-?[\d.]+)\)",
     re.M)
+
+# The routed report times the func constraints at both levels, with the kit's SS libraries at the
+# flow's slow corner and its FF ones at the fast corner.
+SIGNOFF_MODE = "func"
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def detailed_routes(text):
@@ -35,9 +40,17 @@ def detailed_routes(text):
     return routes
 
 
-def listed(rows, keys):
-    for key in keys:
-        if key in rows:
+def listed(rows, level, kind, corner, own):
+    """The row that lists a routed miss: its own key, or a sign-off slack row whose item names the
+    same check and corner and covers the func mode."""
+    if own in rows:
+        return own
+    item = f"{kind}/{SIGNOFF_MODE}/{SIGNOFF_CORNERS[corner]}"
+    for key in rows:
+        name, check, pattern = (key.split(":", 2) + ["", ""])[:3]
+        named = pattern.split("/")
+        if (check == "slack" and matches(name, level) and len(named) == 3
+                and named[0] == kind and named[2] == SIGNOFF_CORNERS[corner] and matches(pattern, item)):
             return key
     return None
 
@@ -78,22 +91,25 @@ def main():
     corners = {}
     for corner, setup, setup_tns, hold, hold_tns in ROUTED.findall(texts[args.eco_log]):
         corners[corner] = (float(setup), float(setup_tns), float(hold), float(hold_tns))
-    if len(corners) < 2:
-        print(f"check_route: {args.eco_log} gives routed slack at {len(corners)} corners, not a slow and a fast one")
+    if sorted(corners) != sorted(SIGNOFF_CORNERS):
+        print(f"check_route: {args.eco_log} gives routed slack at {', '.join(corners) or 'no corner'}, "
+              f"not at {' and '.join(SIGNOFF_CORNERS)}")
         return 1
     rows = pending_rows(Path(args.pending))
     for corner, (setup, setup_tns, hold, hold_tns) in corners.items():
         for kind, slack, tns in (("setup", setup, setup_tns), ("hold", hold, hold_tns)):
-            key = f"route_{kind}_{args.level}"
-            print(f"{key} {corner}: WNS {slack:g} ps, TNS {tns:g} ps")
+            key = f"route_{kind}_{args.level}_{corner}"
+            print(f"{key}: WNS {slack:g} ps, TNS {tns:g} ps")
             if slack >= 0:
+                if key in rows:
+                    print(f"{key}: met, so its row in {args.pending} must go")
+                    failed = True
                 continue
-            # the sign-off slack row covers the same routed layout
-            row = listed(rows, [key, f"{args.level}:slack"])
+            row = listed(rows, args.level, kind, corner, key)
             if row:
-                print(f"{key} {corner}: negative slack listed in {args.pending} as {row}")
+                print(f"{key}: negative slack listed in {args.pending} as {row}")
             else:
-                print(f"{key} {corner}: negative slack that {args.pending} does not list")
+                print(f"{key}: negative slack that {args.pending} does not list for {kind} at {corner}")
                 failed = True
 
     return 1 if failed else 0

@@ -20,6 +20,12 @@ def pending_rows(path):
     return rows
 
 
+def matches(pattern, name):
+    """A pending key's NAME or ITEM against a name as the sign-off command matches them: only * is
+    special, and it spans slashes too."""
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", help="fxagg or fxagg_slice")
