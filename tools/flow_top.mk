@@ -182,7 +182,7 @@ top-final: $(TOP_BUILD)/final.gds
 
 # flat timing of both levels' final netlists with each slice copy's parasitics, every mode at
 # both corners, each in a session of its own, with the clock's insertion and the skew across
-# slices (DR9)
+# slices (DR9), then the slack, insertion and skew against their limits
 FLAT_SLICE_WORK = $(abspath $(BUILD))/fxagg_slice
 flat_libs = $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(TOP_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))) \
   $(TOP_LIBS)/fakeram_256x128.lib $(TOP_LIBS)/fakeram7_128x64.lib
@@ -201,6 +201,7 @@ top-flat: $(TOP_BUILD)/final.gds
 	    grep '^flat' $(TOP_BUILD)/flat_$$mode.$$corner.log; \
 	  done; \
 	done
+	$(PYTHON) flow/check_flat.py $(TOP_BUILD)/flat
 
 .PHONY: top-synth top-floorplan top-place top-early FORCE
 top-synth: $(TOP_BUILD)/synth.v
