@@ -12,9 +12,11 @@ all: test
 -include tools/gatesim.mk
 -include tools/eqcheck.mk
 -include tools/handoff.mk
+-include tools/bench.mk
 
-# function, at both levels; the slice is tested where it stands in the top's bench
-bench: bench-slice bench-top
+# function, at both levels; the slice is tested where it stands in the top's bench, and the
+# bridge's status crossing alone
+bench: bench-slice bench-top bench-crossing
 
 bench-slice:
 	signoff run signoff/fxagg_slice.toml --only lock,design,bench --out $(BUILD)/signoff/fxagg_slice.bench

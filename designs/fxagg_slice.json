@@ -45,8 +45,7 @@
       "+test=bist",
       "+test=screen",
       "+test=norate",
-      "+test=fill_bank",
-      "+test=status_crossing"
+      "+test=fill_bank"
     ]
   },
   "spec": "doc/spec.rst",

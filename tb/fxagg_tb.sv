@@ -149,46 +149,6 @@ module fxagg_tb;
     .scan_out(scan_out)
   );
 
-  // A second bridge on its own, for the status crossing. Its core_status bits are driven apart
-  // in time within a clk cycle, as routing skew would bring them.
-  logic status_hresetn = 1'b0;
-  logic status_read = 1'b0;
-  logic [4:0] status_core = '0;
-  logic status_hreadyout;
-  logic status_hresp;
-  logic [31:0] status_hrdata;
-  logic status_req;
-  logic [2:0] status_req_kind;
-  logic [12:0] status_req_index;
-  logic status_req_write;
-  logic [31:0] status_req_wdata;
-
-  fxagg_ahb_bridge status_bridge (
-    .hclk(hclk),
-    .hresetn(status_hresetn),
-    .clk(clk),
-    .hsel(status_read),
-    .htrans(status_read ? 2'b10 : 2'b00),
-    .hwrite(1'b0),
-    .hsize(3'd2),
-    .haddr(16'h0008),
-    .hwdata(32'd0),
-    .hready(status_hreadyout),
-    .hreadyout(status_hreadyout),
-    .hresp(status_hresp),
-    .hrdata(status_hrdata),
-    .req(status_req),
-    .req_kind(status_req_kind),
-    .req_index(status_req_index),
-    .req_write(status_req_write),
-    .req_wdata(status_req_wdata),
-    .ack(1'b0),
-    .ack_busy(1'b0),
-    .ack_err(1'b0),
-    .ack_rdata(32'd0),
-    .core_status(status_core)
-  );
-
   // bench state
   fxagg_scoreboard sb;
   fxagg_random rng;
@@ -2458,87 +2418,6 @@ module fxagg_tb;
   endtask
 
   // fills to one bank of one slice at the full rate during sustained updates
-  // STATUS across the crossing at the end of a BIST run: from busy (0x03) to done with the run's
-  // pass flag (0x0d or 0x05), the bits landing up to 300 ps apart after a clk edge while STATUS
-  // is read on every hclk edge. Every read must show one of the two words, and the new one from
-  // STATUS_LAG after the edge on.
-  task automatic run_status_crossing();
-    localparam int TRIALS = 96;
-    real change_ns;
-    real read_ns;
-    real latest_ns;
-    bit [4:0] old_word;
-    bit [4:0] new_word;
-    bit [31:0] value;
-    bit seen_after;
-    int spread_hits;
-
-    latest_ns = 0.0;
-    spread_hits = 0;
-    for (int trial = 0; trial < TRIALS; trial++) begin
-      old_word = 5'b00011;
-      new_word = trial % 2 == 0 ? 5'b01101 : 5'b00101;
-      @(negedge hclk);
-      status_hresetn = 1'b0;
-      status_read = 1'b0;
-      status_core = old_word;
-      repeat (2)
-        @(negedge hclk);
-      status_hresetn = 1'b1;
-      repeat (40)
-        @(negedge hclk);
-      status_read = 1'b1;
-      @(posedge hclk);
-      @(posedge hclk);
-      if (status_hrdata != 32'(old_word))
-        fail($sformatf("status crossing: STATUS reads 0x%02h before the change, not 0x%02h", status_hrdata, old_word));
-
-      // the change, at a clk edge whose phase against hclk moves from trial to trial
-      repeat (1 + trial % 7)
-        @(posedge clk);
-      change_ns = $realtime;
-      fork
-        begin
-          #0.020 status_core[1] = new_word[1];
-        end
-        begin
-          #0.080 status_core[2] = new_word[2];
-        end
-        begin
-          #0.380 status_core[3] = new_word[3];
-        end
-      join_none
-      if ($floor((change_ns + 0.380 - 1.3) / 2.0) != $floor((change_ns + 0.080 - 1.3) / 2.0))
-        spread_hits++;
-
-      // each read is seen on the edge after its address phase
-      seen_after = 1'b0;
-      repeat (48) begin
-        @(posedge hclk);
-        read_ns = $realtime - 2.0;
-        value = status_hrdata;
-        if (value != 32'(old_word) && value != 32'(new_word))
-          fail($sformatf("status crossing: trial %0d, STATUS 0x%02h read %.3f ns after the change, between 0x%02h and 0x%02h",
-                         trial, value, read_ns - change_ns, old_word, new_word));
-        if (value[2] && value[3] != new_word[3])
-          fail($sformatf("status crossing: trial %0d, bist_done with bist_pass %0d, the run's is %0d", trial, value[3], new_word[3]));
-        if (value == 32'(new_word))
-          seen_after = 1'b1;
-        else if (seen_after)
-          fail($sformatf("status crossing: trial %0d, STATUS back to 0x%02h after showing 0x%02h", trial, value, new_word));
-        else if (read_ns - change_ns > latest_ns)
-          latest_ns = read_ns - change_ns;
-        if (!seen_after && read_ns >= change_ns + STATUS_LAG * period_ns)
-          fail($sformatf("status crossing: trial %0d, STATUS still 0x%02h %.3f ns after the change", trial, value, read_ns - change_ns));
-      end
-      status_read = 1'b0;
-    end
-    if (spread_hits == 0)
-      fail("status crossing: no hclk edge fell inside the spread of the bits");
-    $display("status crossing: %0d trials, %0d with an hclk edge inside the spread, latest read of the old word %.3f ns after the change",
-             TRIALS, spread_hits, latest_ns);
-  endtask
-
   task automatic run_fill_bank();
     int base;
     int largest;
@@ -2626,7 +2505,6 @@ module fxagg_tb;
       "screen": run_screen();
       "norate": run_norate();
       "fill_bank": run_fill_bank();
-      "status_crossing": run_status_crossing();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
