@@ -151,7 +151,7 @@ The memories are tested by BIST, run from the host over AHB in functional mode:
 #. poll STATUS (``0x0008``) until ``bist_busy`` (bit 1) is 0 and ``bist_done`` (bit 2) is 1,
 #. read ``bist_pass`` (bit 3), and on a failure read BIST_FAIL of each slice (``0x0040 + 4s``), whose bit ``2b + h`` flags ladder macro ``h`` of bank ``b`` and bit ``8 + b`` credit bank ``b``.
 
-The start waits until every book of the updates already accepted has been delivered, so both book ports must keep draining. A run takes 39,174 ``clk`` cycles after that (runs/gatesim.rst), about 32.6 us. CREDIT accesses get ERROR until it ends. After BIST every ladder and credit entry is zero, while rates and markups are kept, so the host must write CREDIT again before trading resumes.
+The start waits until every book of the updates already accepted has been delivered, so both book ports must keep draining. The run ends and the ladder and fill ports reopen about 32.7 us after that (fxagg interfaces, section BIST). CREDIT accesses get ERROR until then. After BIST every ladder and credit entry is zero, while rates and markups are kept, so the host must write CREDIT again before trading resumes.
 
 Hand-off views
 ==============

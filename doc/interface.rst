@@ -57,12 +57,12 @@ An update is accepted at most once a cycle. ``lad_valid`` and ``lad_data`` are s
 Fill port
 ---------
 
-A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. ``fil_ready`` follows a room flag by one cycle, and the room flag is set while the fills in the port queue and the fills that the present room flag and the two before it may bring number fewer than five. At one fill a cycle each fill leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``fil_ready`` falls only after a fill has waited for a slice that has no free fill slot. Fills to one slice are applied in the order of acceptance.
+A fill is accepted at most once a cycle and routed to slice ``taker[7:5]``. ``fil_valid`` and ``fil_data`` are sampled into a port register on every edge and reach no other logic. Whether the sample is a transfer is decided from the ``fil_ready`` shown with it, so a fill offered while ready is low is ignored. ``fil_ready`` follows a room flag by one cycle, and the room flag is set while the fills in the port queue and the fills that the present room flag and the two before it may bring number fewer than five. At one fill a cycle each fill leaves the queue in the cycle after it enters and ready stays high, so apart from reset, the memory clear and BIST, ``fil_ready`` falls only after a fill has waited for a slice that has no free fill slot. Fills leave the port queue in the order of acceptance. The fill at its head waits until its own slice has a free fill slot, and every fill behind it waits too, whatever its slice. Fills to one slice are applied in the order of acceptance.
 
 Book ports
 ----------
 
-``bk0`` carries the books of slices 0 to 3 and ``bk1`` those of slices 4 to 7, merged round robin. The books of one taker leave in the order of their updates. The books of one slice and update leave in taker order. No order is kept between slices. Each port may be stalled for any time. A stalled port holds its own row, and the other row stops at the latest when the top needs the update registers of all eight slices to be free.
+``bk0`` carries the books of slices 0 to 3 and ``bk1`` those of slices 4 to 7, merged round robin. The books of one taker leave in the order of their updates. The books of one slice and update leave in taker order. No order is kept between slices. Each port may be stalled for any time. A stalled port holds its own row, and the other row delivers every book of the updates already sent to its slices and then waits.
 
 Slice ports
 ===========
@@ -112,7 +112,11 @@ figure                             bound        measured as
 ``FIGURE fill_visible_latency``    6 cycles     from the edge accepting a fill to the first edge from which every credit read issued sees it, without contention
 ================================== ============ ===============================================
 
-The bounds hold at W = 4. At W = 2 the first-book bound is 40 cycles and the interval 264 cycles. Without contention means that the book ports are ready, the slices are free to take the update, and for a fill that no earlier fill for the same slice is waiting and its credit buffer has a free entry.
+The bounds hold at W = 4. At W = 2 the first-book bound is 40 cycles and the interval 264 cycles.
+
+Without contention means that the book ports are ready and the slices are free to take the update. For a fill it means that no fill accepted before it is waiting, at the top for a fill slot or in its slice's fill queue, that its own slice has a free fill slot when the fill reaches the head of the port queue, that no CREDIT access to its slice is pending, and that more than four of its slice's credit buffer entries are free.
+
+The fill slots can be checked at the ports. While no fill waits in a slice's fill queue, a fill accepted on edge ``a`` finds a free slot and no fill waiting ahead of it when ``fil_ready`` is high on every edge from ``a - 13`` to ``a + 4`` and at most three of the fills accepted on edges ``a - 13`` to ``a - 1`` went to its slice.
 
 AHB-Lite slave
 ==============
@@ -159,7 +163,7 @@ A CONTROL write with bit 0 set starts BIST, as a flag check when bit 1 is also s
 
 A RATE write of a non-zero rate sets the valid bit of the pair, and a write of zero clears it. A MARKUP write goes to all eight slices, and its response is given once every slice holds it. A CREDIT write replaces the whole entry. A CREDIT read returns the current entry, with every fill that reached the credit buffer before the read applied.
 
-From the accepted BIST start until the clear after the march ends, CREDIT accesses get ERROR. BIST_FAIL, STATUS, RATE and MARKUP stay accessible. Because core-domain accesses are not posted, every CREDIT access accepted before the start has finished before the march begins.
+From the accepted BIST start until the clear after the march ends, CREDIT accesses get ERROR. CONTROL, BIST_FAIL, STATUS, RATE and MARKUP stay accessible, and only a start on CONTROL gets ERROR. Because core-domain accesses are not posted, every CREDIT access accepted before the start has finished before the march begins.
 
 Where requests meet
 ===================
@@ -172,7 +176,7 @@ Credit
 ============================================== ==================================================================
 case                                           outcome
 ============================================== ==================================================================
-fill and rebuild read of the same credit word  The fill is applied if it entered the credit buffer before the read's data reached the forwarding stage. Without contention (the slice's fill queue empty, no AHB operation pending and more than 4 buffer entries free) it is applied to every read issued 6 or more cycles after the fill was accepted, and so to the rebuild of every update accepted on or after that edge. Otherwise the fill waits in the slice's fill queue and is applied from the cycle after it leaves it.
+fill and rebuild read of the same credit word  The fill is applied if it entered the credit buffer before the read's data reached the forwarding stage. Without contention (see Performance) it is applied to every read issued 6 or more cycles after the fill was accepted, and so to the rebuild of every update accepted on or after that edge. Otherwise the fill waits at the fill port for a fill slot or in the slice's fill queue, and is applied from the cycle after it leaves the fill queue.
 fill and AHB load of the same entry            Applied in the order of arrival at the credit buffer. A fill accepted after the load's response decrements the loaded value. A fill that reached the buffer before the load, which without contention is every fill accepted 6 or more cycles before the load's address phase, is overwritten by it.
 fill and AHB read of the same entry            The read returns the entry with every fill that reached the buffer before the read, which without contention includes every fill accepted 6 or more cycles before the read's address phase. A fill that reaches the buffer while the read waits for its word may be included. A fill accepted after the read's response is not included.
 two fills to one entry                         Both are applied, and the entry ends at ``max(0, remaining - n1 - n2)``.
@@ -206,6 +210,8 @@ CONTROL start during BIST                      ERROR, no effect.
 core reset during BIST                         BIST stops, flags and status are cleared, and the clear runs as after any core reset.
 fabric reset during BIST                       BIST goes on. STATUS shows its progress again once the bridge is out of reset.
 ============================================== ==================================================================
+
+``lad_ready`` and ``fil_ready`` are high again 39,184 to 39,280 ``clk`` cycles after the first edge on which they are low, or after the transfer of the last book of the updates accepted before that edge if it comes later. The exact count within that range is free.
 
 Resets
 ======

@@ -16,7 +16,7 @@ Ports, handshakes, registers and the outcome of colliding requests are specified
 Data formats
 ============
 
-Bit 0 is the least significant bit. Level ``i`` runs from 0 (best) to 3. A level of size zero is empty.
+Bit 0 is the least significant bit. Level ``i`` runs from 0 to 3. A level of size zero is empty.
 
 Ladder update
 -------------
@@ -34,7 +34,7 @@ bits            field    meaning
 40+44i +: 20    size     size of level i in units of the base currency
 =============== ======== ===========================================
 
-Levels arrive best first. The block does not check the order within a ladder.
+Levels may arrive in any order, because each provider's levels are sorted before the merge.
 
 Normalized update
 -----------------
@@ -152,7 +152,7 @@ memory BIST            march engine, one fail flag per macro, flag check
 memory clear           writes every ladder and credit word to zero after reset and after BIST
 ====================== ==========================================================
 
-W is the parameter ``PROVIDERS_PER_CYCLE``, planned at 4 and allowed from 2 to 4.
+W is the parameter ``PROVIDERS_PER_CYCLE``. W is 4 or 2.
 
 Rebuild
 -------
@@ -168,7 +168,7 @@ A taker pair's first read waits until the book FIFO has two free entries after c
 Credit buffer
 -------------
 
-Fills, AHB credit loads and AHB credit reads are merged into the credit buffer. Every credit read, from the rebuild or from the buffer itself, applies the pending change of a matching entry (forwarding), and the updated word is captured in the entry. A captured word is written in place of the next rebuild read of the same word, with the lanes fed from the entry, or in any cycle in which its bank is free. A pending word reads itself in any free cycle of its bank, so entries retire without any ladder traffic. A word whose two halves are both loaded is written without a read. The rebuild read always gets its cycle, so no fill or load costs a rebuild cycle. Four entries are kept for AHB operations, so these never wait behind fills. A full buffer holds back the slice's fill slots, which lowers that slice's fill acceptance at the top.
+Fills, AHB credit loads and AHB credit reads are merged into the credit buffer. Every credit read, from the rebuild or from the buffer itself, applies the pending change of a matching entry (forwarding), and the updated word is captured in the entry. A captured word is written in place of the next rebuild read of the same word, with the lanes fed from the entry, or in any cycle in which its bank is free. A pending word reads itself in any free cycle of its bank, so entries retire without any ladder traffic. A word whose two halves are both loaded is written without a read. The rebuild read always gets its cycle, so no fill or load costs a rebuild cycle. Four entries are kept for AHB operations, so these never wait behind fills. A full buffer holds back the slice's fill slots, and a fill waiting at the top for one of those slots holds back the fill port for every slice.
 
 SRAM wrappers
 -------------
@@ -249,7 +249,9 @@ row bus, slice input register          2      5
 fill queue, buffer entry valid         1      6
 ====================================== ====== ======
 
-A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 5 or later, against a bound of 6. The port register takes ``fil_valid`` and ``fil_data`` on every edge, so that ``fil_valid`` arrives late in the cycle at flop inputs only, and the queue behind it costs the cycle of the head. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention (fill queue not empty, an AHB operation pending, or 4 or fewer buffer entries free) the fill waits in the slice's fill queue, and the slice's fill credits hold the port back.
+A credit read's data reaches the forwarding stage two cycles after the read is issued, and the forwarding stage applies every change held in the buffer in that cycle. Without contention a fill accepted on edge 0 is therefore applied to every credit read issued on edge 5 or later, against a bound of 6. The port register takes ``fil_valid`` and ``fil_data`` on every edge, so that ``fil_valid`` arrives late in the cycle at flop inputs only, and the queue behind it costs the cycle of the head. The dispatch register beside the port was added so that no stage of the fill path crosses the whole die. The testbench measures this at the ports and prints ``FIGURE fill_visible_latency``. With contention, as defined in fxagg interfaces, section Performance, the fill waits at the fill port for a fill slot or in the slice's fill queue.
+
+A fill slot taken by a dispatch can be taken again by a dispatch nine cycles later, and not earlier, if its fill does not wait in the fill queue. The slot comes back through the two row bus stages, the slice input register, the fill queue's credit register, the slice's output register, two return registers at the top and the slot flag. One slice therefore takes at most four fills in any nine consecutive cycles without a wait. A fill at the head of the port queue then waits at most five cycles for a slot, because the four slots that it waits for were taken on four different edges, the earliest at least three cycles before the fill reached the head. The check at the ports in fxagg interfaces, section Performance, therefore counts the fills of 13 edges. Its ``fil_ready`` window shows that each of those fills reached the head of the queue in the cycle after it entered.
 
 Sizes and margins
 =================
@@ -466,7 +468,7 @@ top, own cells 32,000            44,015              none
 block          320,000                               96
 ============== ================= =================== ==========================
 
-``PROVIDERS_PER_CYCLE`` is planned at 4 and allowed from 2 to 4. The slice synthesizes to 78,995 cells at 4 and 60,874 at 2. It stays at 4, because only 4 meets the update interval of 136 cycles and the first-book bound of 32 cycles that the sign-off limits hold, and because the limits' planned size for the slice, 72,000 cells, lies nearest to it. The estimate of 36,000 cells was low mainly for the lanes' tournaments, the credit buffer and the memory BIST (runs/slice_size.rst).
+W is 4 or 2. The slice synthesizes to 78,995 cells at 4 and 60,874 at 2. It stays at 4, because only 4 meets the update interval of 136 cycles and the first-book bound of 32 cycles that the sign-off limits hold, and because the limits' planned size for the slice, 72,000 cells, lies nearest to it. The estimate of 36,000 cells was low mainly for the lanes' tournaments, the credit buffer and the memory BIST (runs/slice_size.rst).
 
 RTL freeze
 ==========
