@@ -86,30 +86,7 @@ reaching a tap.
 The release build
 -----------------
 
-The release build is ``make signoff SLICE_SIGNOFF_JOBS=8 The top's sign-off was started at 14:32 with the command of ``make signoff-top`` (``signoff run
-signoff/fxagg.toml -j 8``, then both drop budgets), by hand and beside the slice's run, once the
-slice's had reached its power check: the make had been stopped there, because run in order the
-top's run would not have begun before 15:31. Its levels and power checks read the slice's run,
-which ended at 15:31, before either of them had started. When the session's runs were stopped it had passed::
-
-    PASS  lock, size, structure, design, equiv (6 of 6), bench (15 of 15), rtl, coverage,
-          placement, gatesim (22 of 22), mutants (2 of 2)
-
-and its DRC had finished 31 of its 874 windows. Its record check will fail, because
-``runs/signoff.csv`` holds run L's setup (-75.4 ps) and hold (-15.1 ps) for the top, and its
-levels check will fail, because the slice's run says FAIL. A second run of the top's checks
-that carry the open items (``--only size,placement,slack,electrical,clocks,power,ir,drc
---record -j 12``, from 15:56) had passed size and placement, and ended slack and electrical
-OPEN, each failure on its row, with the figures of the partial runs on the layout built at
-3056ac4::
-
-    OPEN  slack        52 of 54 items passed, 4563 s
-            fail setup/func/SS: -0.028761 ns (at least 0), cfg_rdata[99]$_DFF_P_/QN to u_config.row_rdata[3]$_DFF_P_/D; 6 of 35645 endpoints miss, by 0.04977 ns in all
-            fail slew/bist/SS: 1 pins over; worst load_slew34047/A 0.3597 ns (at most 0.32)
-
-Its clocks, power, ir and drc had not ended, so the top has no clock, power or drop figure from
-the sign-off on the release build; those rows of ``signoff/pending`` rest on run Q and on the
-grid solves of runs/top_grid_signoff.rst._JOBS=8`` on a clean checkout
+The release build is ``make signoff SLICE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=8`` on a clean checkout
 of commit c8d817d, started at 11:50 UTC on a machine of 15 cores and 47 GB. The
 slice reached its views at 12:02 and the top its GDS at 12:17, both figure for figure as above
 (slice routed setup +5.7 ps at SS and hold +9.8 ps at FF, SLVT 24.0% of 97,058 cells; top after
@@ -165,7 +142,7 @@ levels check will fail, because the slice's run says FAIL. A second run of the t
 that carry the open items (``--only size,placement,slack,electrical,clocks,power,ir,drc
 --record -j 12``, from 15:56) had passed size and placement, and ended slack and electrical
 OPEN, each failure on its row, with the figures of the partial runs on the layout built at
-3056ac4::
+3056ac4 (the slack check's line, then the electrical check's failure)::
 
     OPEN  slack        52 of 54 items passed, 4563 s
             fail setup/func/SS: -0.028761 ns (at least 0), cfg_rdata[99]$_DFF_P_/QN to u_config.row_rdata[3]$_DFF_P_/D; 6 of 35645 endpoints miss, by 0.04977 ns in all
