@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan, R2-1 to R2-4 from the second review, and R3-1 to R3-10 from a review of the grid and clock changes of the closure runs against the requirements, made before the top was built on them. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
+The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan, R2-1 to R2-4 from the second review, and R3-1 to R3-10 from a review of the grid and clock changes of the closure runs against the requirements, made before the top was built on them. R4-1 to R4-3 come from a defect report on the laid-out design and on the project's own sign-off scripts. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,21 @@ The plan was reviewed before design work, and every finding below was shown with
      - The balance reads the slice's insertion from its views, so run T is balanced to the new slice.
      - the balance log and the top's sign-off of run T
      - closed: the release run's routed balance aims at 780.4 ps (slice pins 507.3 ps plus the slice's 273.1 ps), and its taps' register means lie at 772.0 to 807.1 ps
+   * - R4-1
+     - serious
+     - At the end of a passing BIST the status register went from 0x03 to 0x0d in one ``clk`` edge and crossed to ``hclk`` as five separate synchronizers. With the status bits landing 300 ps apart and an ``hclk`` edge between them, one STATUS read returned 0x05 (done, not passed).
+     - STATUS crosses as one held word by a four-phase handshake of its own (specification, section Crossings). Its lag is 40 ns.
+     - ``make bench-crossing`` (tb/fxagg_status_tb.sv), which fails on the old bridge
+     - closed in the RTL; run U is laid out with it
+   * - R4-2
+     - serious
+     - The pending rows for the top's slack and slew were keyed to whole checks, and the routed-slack check waived any negative slack when the slack row was listed, so a hold miss at FF would have passed CI.
+     - Rows are keyed to the items that they name, and the routed check waives a miss only by a row of its kind and corner.
+     - ``flow/check_route.py`` on run U's routed log with the fast hold edited to -20 ps fails
+     - closed
+   * - R4-3
+     - serious
+     - The flat timing and clock insertion check printed its limits and compared none, so ``make signoff`` passed with flat setup at -73.9 ps and an insertion of 890.4 ps.
+     - ``flow/check_flat.py`` fails on negative flat slack in any mode and corner, on insertion over 650 ps and on skew over 120 ps, unless signoff/pending lists the miss.
+     - ``make top-flat``
+     - closed for the check; run U's flat misses stand in signoff/pending
