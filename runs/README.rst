@@ -341,6 +341,16 @@ standard-cell area without macros.
      - 0 (slice, sign-off, 84 windows); top not judged
      - 13,704 (slice)
      - top_closure.rst
+   * - run U
+     - both
+     - status crossing RTL: slice figure for figure as release 1.0, top placed and routed again, GDS; own checks of the top passed but flat timing (listed misses); top sign-off not ended (slack, electrical, lvs judged); slice sign-off killed by the out-of-memory killer, then run in part
+     - -34.3 (top, flow), -54.9 (top, sign-off), -62.4 (top, flat)
+     - -718 (top, flow), -1,380 (top, sign-off)
+     - +2.3 (top, flow), -1.2 (top, sign-off), -3.4 (top, flat)
+     - --
+     - 0 router violations; top DRC not ended
+     - --
+     - status_crossing.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)
