@@ -39,27 +39,27 @@ release bars fail on any open item. The hand-off views were not written again fo
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels, run U |
-| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, run U |
-| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, run U |
-| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, run U; `make bench-crossing` |
-| testbench time | under 40 s | 54 s at the slice and 58 s at the top, on a machine shared with the layout runs (the bench check's note); missed | sign-off bench, run U |
+| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels, run U (029bfc2) |
+| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, run U (029bfc2) |
+| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, run U (029bfc2) |
+| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, run U (029bfc2); `make bench-crossing` |
+| testbench time | under 40 s | 54 s at the slice and 58 s at the top, on a machine shared with the layout runs (the bench check's note); missed | sign-off bench, run U (029bfc2) |
 | mutants caught | at least 26 of 30, and 14 of 20 in control logic | the top's mutants check passes (2 of 2 items); the slice's not judged on run U (26 of 30 and 18 of 20 in release 1.0) | top sign-off of run U; runs/mutants.rst |
-| RTL lines and branches covered | at least 90% each | the top's coverage check passes (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 | sign-off coverage |
-| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run U) and of the slice (CI at 8a3b3b3) | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels, run U |
+| RTL lines and branches covered | at least 90% each | the top's coverage check passes (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 (c8d817d) | sign-off coverage |
+| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run U) and of the slice (CI at 8a3b3b3) | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels, run U (029bfc2) |
 | reset, scan shift, BIST on the final netlists | all pass | pass at the top (run U): all 20 chains shift (125,324 flops), BIST 40,816 cycles, the flag check trips; the top's sign-off gatesim 22 of 22 | `make signoff-top-checks`; sign-off gatesim |
-| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode (release 1.0, the same layout) | slice sign-off |
-| slice static drop | at most 0.5% | 0.299% VDD, 0.268% VSS at 108.58 mW (release 1.0, the same layout) | slice sign-off ir; [drop map](doc/images/slice_drop_VDD.png) |
-| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS (sign-off, release 1.0), 273.1 ps mean insertion (flow, run U), skew 32.5 ps | slice sign-off clocks |
+| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode (release 1.0, c8d817d, the same layout) | slice sign-off |
+| slice static drop | at most 0.5% | 0.299% VDD, 0.268% VSS at 108.58 mW (release 1.0, c8d817d, the same layout) | slice sign-off ir; [drop map](doc/images/slice_drop_VDD.png) |
+| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS (sign-off, release 1.0, c8d817d), 273.1 ps mean insertion (flow, run U), skew 32.5 ps | slice sign-off clocks |
 | slice cells, utilization | planned 72,000 at synthesis | 78,983 at synthesis, 97,058 placed, 64.95% | slice sign-off |
-| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 71,250 | `flow/check_layout.py`, run U |
-| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run U |
-| slice DRC and LVS | clean | DRC 0 markers judged on 84 of 420 windows, LVS pass, 0 router violations (release 1.0, the same GDS) | slice sign-off |
-| top routed (flow extraction) | slack not negative | setup -34.3 ps at SS (TNS -718.3 ps), hold +2.3 ps at FF, 0 router violations | top ECO stage, run U; CI the same |
-| top sign-off timing | slack not negative | setup -54.9 ps at SS (73 ends, func and bist), hold -1.2 ps at FF (1 end, every mode); 3 slew pins up to 0.373 ns | top sign-off slack and electrical, run U |
-| top flat timing, both netlists | slack not negative | setup -62.4 ps at SS (func, bist), +108.0 ps at FF; hold +24.2 ps at SS and -3.4 ps at FF (`fil_ready`); shift +4,156.4 ps | `make top-flat` (`flow/check_flat.py`), run U |
-| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.4 ps and 11.6 ps at SS, 595.7 ps and 10.3 ps at FF | `make top-flat`, run U |
-| top sign-off | SIGNOFF PASS | not signed off (above) | top sign-off |
+| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 71,250 | `flow/check_layout.py`, run U (029bfc2) |
+| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run U (029bfc2) |
+| slice DRC and LVS | clean | DRC 0 markers judged on 84 of 420 windows, LVS pass, 0 router violations (release 1.0, c8d817d, the same GDS) | slice sign-off |
+| top routed (flow extraction) | slack not negative | setup -34.3 ps at SS (TNS -718.3 ps), hold +2.3 ps at FF, 0 router violations | top ECO stage, run U (029bfc2); CI the same |
+| top sign-off timing | slack not negative | setup -54.9 ps at SS (73 ends, func and bist), hold -1.2 ps at FF (1 end, every mode); 3 slew pins up to 0.373 ns | top sign-off slack and electrical, run U (029bfc2) |
+| top flat timing, both netlists | slack not negative | setup -62.4 ps at SS (func, bist), +108.0 ps at FF; hold +24.2 ps at SS and -3.4 ps at FF (`fil_ready`); shift +4,156.4 ps | `make top-flat` (`flow/check_flat.py`), run U (029bfc2) |
+| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.4 ps and 11.6 ps at SS, 595.7 ps and 10.3 ps at FF | `make top-flat`, run U (029bfc2) |
+| top sign-off | SIGNOFF PASS | not signed off at either level (above); open items below, each on its pending row | top sign-off |
 | peak power | recorded | 108.58 mW a slice (TT, sign-off of release 1.0); the top's own cells not measured since run L (20.21 mW); the block about 889 mW | runs/peak_power.rst |
 | drop at 1.25 times peak power, both levels | at most 3% | not judged on run U or release 1.0: the top's power and drop checks did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver`; runs/peak_power.rst |
 | die | 428,482 um2 | 428,481 um2 (944.624 x 453.6 um) | sign-off size |
