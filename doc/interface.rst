@@ -211,7 +211,7 @@ core reset during BIST                         BIST stops, flags and status are 
 fabric reset during BIST                       BIST goes on. STATUS shows its progress again once the bridge is out of reset.
 ============================================== ==================================================================
 
-``lad_ready`` and ``fil_ready`` are high again 39,184 to 39,280 ``clk`` cycles after the first edge on which they are low, or after the transfer of the last book of the updates accepted before that edge if it comes later. The exact count within that range is free.
+``lad_ready`` and ``fil_ready`` are high again 39,176 to 39,280 ``clk`` cycles after the first edge on which they are low, or after the transfer of the last book of the updates accepted before that edge if it comes later. The exact count within that range is free.
 
 Resets
 ======
