@@ -89,9 +89,10 @@ slice-route-check: slice-final
 	$(PYTHON) flow/check_route.py fxagg_slice $(SLICE_LOGS)/5_2_route.log $(SLICE_LOGS)/6_1_fill.log
 
 TOP_LOGS = $(TOP_ORFS)/logs/asap7/fxagg/base
+TOP_FINAL_LOGS = $(TOP_ORFS)/logs/asap7/fxagg/signoff_eco
 
 top-route-check: top-final
-	$(PYTHON) flow/check_route.py fxagg $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/6_1_fill.log
+	$(PYTHON) flow/check_route.py fxagg $(TOP_LOGS)/5_2_route.log $(TOP_FINAL_LOGS)/6_1_fill.log
 
 test: model-test bench
 
@@ -106,7 +107,7 @@ CI_VARS = FLOW_THREADS=$(CI_THREADS) TOP_CORES=$(CI_THREADS) TOP_ROUTE_CORES=$(C
   FXAGG_SLICE_VIEWS=$(SLICE_ROUTED_VIEWS) SLICE_GDS=$(SLICE_WORK)/final.gds
 CI_SLICE_NETLIST = EQCHECK_SLICE_DB=$(SLICE_RESULTS)/6_final.odb GATE_SLICE_NETLIST=$(SLICE_WORK)/final.v \
   EQCHECK_THREADS=1
-CI_TOP_NETLIST = EQCHECK_TOP_DB=$(TOP_RESULTS)/6_final.odb GATE_SLICE_NETLIST=$(SLICE_WORK)/final.v \
+CI_TOP_NETLIST = EQCHECK_TOP_DB=$(TOP_FINAL_RESULTS)/6_final.odb GATE_SLICE_NETLIST=$(SLICE_WORK)/final.v \
   GATE_TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v
 
 define ci_lane
@@ -196,7 +197,7 @@ signoff-top-build: signoff-slice-build
 
 signoff-top-checks: signoff-top-build
 	$(MAKE) -j1 --no-print-directory eqcheck-top TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
-	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb
+	  EQCHECK_TOP_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/signoff_eco/6_final.odb
 	$(MAKE) -j1 --no-print-directory gatesim-reset-top gatesim-scan-top gatesim-bist-top \
 	  GATE_SLICE_NETLIST=$(abspath $(BUILD))/fxagg_slice/final.v GATE_TOP_NETLIST=$(abspath $(SIGNOFF_TOP))/final.v
 	$(PYTHON) flow/check_layout.py slvt,channels $(SIGNOFF_TOP)/final.def $(LAYOUT_LEFS) --lef $(SIGNOFF_SLICE_VIEWS)/fxagg_slice.lef
@@ -210,7 +211,7 @@ signoff-top: signoff-slice signoff-top-build
 	  -D slice_views=$(SIGNOFF_SLICE_VIEWS) --out $(BUILD)/signoff/fxagg; status=$$?; \
 	for budget in ir-budget ir-budget-signoff-solver; do \
 	  $(MAKE) -j1 --no-print-directory $$budget TOP_BUILD=$(SIGNOFF_TOP) FXAGG_SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS)) \
-	    TOP_GRID_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/base/6_final.odb || status=1; \
+	    TOP_GRID_DB=$(abspath $(SIGNOFF_TOP))/orfs/results/asap7/fxagg/signoff_eco/6_final.odb || status=1; \
 	done; exit $$status
 
 # the release bars at each level, on the layouts that make signoff built; each run lists what

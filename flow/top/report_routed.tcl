@@ -2,11 +2,17 @@
 # budgets counted from the built tree as at the tree's repair, and the inputs' hold margin
 # (port_hold_margin.tcl) in the hold figures
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) $::env(TOP_ROUTED_SPEF)]
-write_spef $spef
-read_spef $spef
+# The parasitics are the router's own extraction, or, where TOP_RC_SPEF names a file, that of
+# OpenROAD's extractor (rc_extract.tcl), which serves both corners as one set of rules does.
+if {[info exists ::env(TOP_RC_SPEF)] && $::env(TOP_RC_SPEF) ne ""} {
+  read_spef $::env(TOP_RC_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $::env(TOP_ROUTED_SPEF)]
+  write_spef $spef
+  read_spef $spef
+}
 set ::clock_tree_built 1
 source $::env(TOP_FUNC_SDC)
 source $::env(TOP_PORT_HOLD_MARGIN_TCL)
@@ -70,11 +76,17 @@ if {[info exists ::env(TOP_OUTPUT_HOLD_ALL_REGISTERS)]} {
       [expr {$sum / $count}] [dict get $latencies $reference]]
     set output_hold_margin [expr {max($output_hold_margin, $sum / $count - [dict get $latencies $reference])}]
   }
+  # TOP_OUTPUT_HOLD_WEST adds to the west outputs' margin: after a repair to 28.6 ps here, flat
+  # timing read fil_ready's hold at -3.4 ps (run U).
+  set west_hold_margin $output_hold_margin
+  if {[info exists ::env(TOP_OUTPUT_HOLD_WEST)]} {
+    set west_hold_margin [expr {$output_hold_margin + $::env(TOP_OUTPUT_HOLD_WEST)}]
+  }
   set west_outputs [concat [get_ports {lad_ready fil_ready}] $core_chain_out]
-  set_output_delay {*}$core -min [expr {-$output_hold_margin}] $west_outputs
+  set_output_delay {*}$core -min [expr {-$west_hold_margin}] $west_outputs
   set book_hold_margin [expr {$output_hold_margin + $::env(TOP_OUTPUT_HOLD_LAUNCH)}]
   set_output_delay {*}$core -min [expr {-$book_hold_margin}] $book_out
-  puts [format "output hold margin: %.1f ps on %d outputs, %.1f ps on %d book outputs" $output_hold_margin \
+  puts [format "output hold margin: %.1f ps on %d outputs, %.1f ps on %d book outputs" $west_hold_margin \
     [llength $west_outputs] $book_hold_margin [llength $book_out]]
 }
 
