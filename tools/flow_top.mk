@@ -143,7 +143,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 # writes 6_1_fill.odb); the stock finish then writes the final database, DEF, netlist and SPEF,
 # and the GDS merge streams them with the cells' and the slice's layouts.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/route.odb $(TOP_ROUTE_CONFIG) tools/hooks/top_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/clock_rebalance.tcl flow/top/case_limits.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD) $(TOP_SLICE_HOLD_MARGIN) $(TOP_ECO_WIRE_SLEW) $(TOP_ECO_WIRE_SPAN) $(TOP_OUTPUT_HOLD_LAUNCH))
+	$(call top_digest,$(TOP_BUILD)/route.odb $(TOP_ROUTE_CONFIG) tools/hooks/top_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/clock_rebalance.tcl flow/top/case_limits.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_AREA_PER_PERIOD) $(TOP_SLICE_HOLD_MARGIN) $(TOP_ECO_WIRE_SLEW) $(TOP_ECO_WIRE_SPAN) $(TOP_OUTPUT_HOLD_LAUNCH) $(TOP_OUTPUT_HOLD_WEST))
 
 # The sign-off's extraction lumps a long wire's coupling at its far end, so it reads the trunk
 # to the slices' clock pins and the nets that cross a slice slower than the router does: on
@@ -156,28 +156,94 @@ TOP_SLICE_HOLD_MARGIN ?= 30
 TOP_ECO_WIRE_SLEW ?= 170
 TOP_ECO_WIRE_SPAN ?= 190
 TOP_OUTPUT_HOLD_LAUNCH ?= 24
+# Run U's flat timing read fil_ready's hold at -3.4 ps after this repair had held the west outputs
+# (lad_ready, fil_ready and the core scan outputs) 8 ps past their margin: they take 6 ps more.
+TOP_OUTPUT_HOLD_WEST ?= 6
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS_ROUTE) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/top_eco.tcl \
 	  TOP_ROUTED_REPORT_TCL=$(CURDIR)/flow/top/report_routed.tcl \
 	  TOP_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) TOP_ECO_WIRE_SLEW=$(TOP_ECO_WIRE_SLEW) TOP_ECO_WIRE_SPAN=$(TOP_ECO_WIRE_SPAN) \
-	  TOP_OUTPUT_HOLD_ALL_REGISTERS=1 TOP_OUTPUT_HOLD_LAUNCH=$(TOP_OUTPUT_HOLD_LAUNCH) \
+	  TOP_OUTPUT_HOLD_ALL_REGISTERS=1 TOP_OUTPUT_HOLD_LAUNCH=$(TOP_OUTPUT_HOLD_LAUNCH) TOP_OUTPUT_HOLD_WEST=$(TOP_OUTPUT_HOLD_WEST) \
 	  do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $@
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(SLICE_GDS)
-	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP_ORFS_ROUTE) do-6_final.sdc do-6_report do-gds
-	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
-	cp $(TOP_RESULTS)/6_final.gds $@
+# A second ECO reads OpenROAD's extraction of the repaired layout, the extractor and rules that the
+# sign-off runs, since the router's own extraction reads the top's long nets faster: run U's first
+# ECO ended at setup -34.3 ps and hold +2.3 ps, where the sign-off read -54.9 ps and -1.2 ps.
+# flow/top/rc_extract.tcl extracts a DEF of the first ECO's database; the second ECO
+# (top_signoff_eco.tcl) times and repairs on that file in a flow variant of its own, whose final
+# database, netlist, SPEF and GDS are the top's results. The margins are small, since only the
+# edits' own nets are priced by the router's extraction. The correlation margins of the first
+# ECO (TOP_PORT_HOLD_MARGIN, TOP_SLICE_HOLD_MARGIN) are cut to the same few ps, and the slew limit
+# is the library's 320 ps less 20.
+TOP_ECO_VARIANT := signoff_eco
+TOP_FINAL_RESULTS := $(TOP_ORFS)/results/asap7/fxagg/$(TOP_ECO_VARIANT)
+TOP_FINAL_LOGS := $(TOP_ORFS)/logs/asap7/fxagg/$(TOP_ECO_VARIANT)
+TOP_ORFS_FINAL := $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(TOP_ECO_VARIANT),$(TOP_ORFS_ROUTE))
+TOP_SIGNOFF_ECO_SETUP_MARGIN ?= 5
+TOP_SIGNOFF_ECO_HOLD_MARGIN ?= 5
+TOP_SIGNOFF_ECO_PORT_MARGIN ?= 5
+TOP_SIGNOFF_ECO_MAX_SLEW ?= 300
+# The outputs are held to the SDC alone here, as the sign-off reads them: their margin against
+# the mean of all registers for flat timing is the first ECO's (TOP_OUTPUT_HOLD_WEST). Held to
+# that mean on OpenROAD's extraction, which reads it 7.7 ps further, fil_ready took 30 ps more
+# delay at FF and its setup at SS went from +44.8 ps to -23.7 ps. The top's own cells are few,
+# so the repair may spend more area on setup (TOP_SIGNOFF_ECO_AREA_PER_PERIOD).
+TOP_SIGNOFF_ECO_AREA_PER_PERIOD ?= 60
+TOP_RC_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
+  $(TOP_PLATFORM)/lef/fakeram7_128x64.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
 
-.PHONY: top-cts top-grt top-route top-eco top-final
+# one round: the DEF of the database $(1), its extraction by OpenROAD, and the repair, which writes
+# round $(2)'s database and keeps its log
+define top_signoff_eco_round
+	TOP_DB=$(abspath $(1)) TOP_DEF=$(abspath $(TOP_BUILD))/signoff_eco_$(2).def \
+	  laypnr -exit -no_init flow/top/write_def.tcl > $(TOP_BUILD)/signoff_eco_$(2)_def.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/signoff_eco_$(2)_def.log; exit 1; }
+	RC_LEFS="$(TOP_RC_LEFS)" RC_DEF=$(TOP_BUILD)/signoff_eco_$(2).def RC_SETRC=$(TOP_PLATFORM)/setRC.tcl \
+	RC_RULES=$(TOP_PLATFORM)/rcx_patterns.rules RC_SPEF=$(TOP_BUILD)/signoff_eco_$(2).spef \
+	  openroad -exit -no_init flow/top/rc_extract.tcl > $(TOP_BUILD)/signoff_eco_$(2)_rc.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/signoff_eco_$(2)_rc.log; exit 1; }
+	cp $(1) $(TOP_FINAL_RESULTS)/5_route.odb
+	rm -f $(TOP_FINAL_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_FINAL) POST_DENSITY_FILL_TCL=$(CURDIR)/tools/hooks/top_signoff_eco.tcl \
+	  TOP_ROUTED_REPORT_TCL=$(CURDIR)/flow/top/report_routed.tcl TOP_RC_SPEF=$(abspath $(TOP_BUILD))/signoff_eco_$(2).spef \
+	  TOP_SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) TOP_SIGNOFF_ECO_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_HOLD_MARGIN) \
+	  TOP_SIGNOFF_ECO_MAX_SLEW=$(TOP_SIGNOFF_ECO_MAX_SLEW) TOP_PORT_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_PORT_MARGIN) \
+	  TOP_SLICE_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_PORT_MARGIN) TOP_SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) \
+	  do-6_1_fill
+	cp $(TOP_FINAL_LOGS)/6_1_fill.log $(TOP_BUILD)/signoff_eco_$(2).log
+	cp $(TOP_FINAL_RESULTS)/6_1_fill.odb $(TOP_BUILD)/signoff_eco_$(2).odb
+endef
+
+$(TOP_BUILD)/signoff_eco.inputs: $(TOP_BUILD)/eco.odb FORCE
+	$(call top_digest,$(TOP_BUILD)/eco.odb flow/top/write_def.tcl flow/top/rc_extract.tcl $(TOP_RC_LEFS) $(TOP_ROUTE_CONFIG) tools/hooks/top_signoff_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_HOLD_MARGIN) $(TOP_SIGNOFF_ECO_PORT_MARGIN) $(TOP_SIGNOFF_ECO_MAX_SLEW))
+
+# two rounds, each on a fresh extraction of the last; the last round's log stays as the
+# variant's 6_1_fill.log, which the route check reads
+$(TOP_BUILD)/signoff_eco.odb: $(TOP_BUILD)/signoff_eco.inputs
+	mkdir -p $(TOP_FINAL_RESULTS)
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
+	$(call top_signoff_eco_round,$(TOP_BUILD)/eco.odb,1)
+	$(call top_signoff_eco_round,$(TOP_BUILD)/signoff_eco_1.odb,2)
+	$(TOP_ORFS_FINAL) do-6_1_fill.sdc
+	cp $(TOP_BUILD)/signoff_eco_2.odb $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/signoff_eco.odb $(SLICE_GDS)
+	cp $(TOP_BUILD)/signoff_eco.odb $(TOP_FINAL_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_FINAL) do-6_final.sdc do-6_report do-gds
+	cp $(TOP_FINAL_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $@
+
+.PHONY: top-cts top-grt top-route top-eco top-signoff-eco top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
+top-signoff-eco: $(TOP_BUILD)/signoff_eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
 # flat timing of both levels' final netlists with each slice copy's parasitics, every mode at
@@ -194,7 +260,7 @@ top-flat: $(TOP_BUILD)/final.gds
 	    if [ $$corner = slow ]; then libs="$(call flat_libs,SS)"; else libs="$(call flat_libs,FF)"; fi; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(abspath $(TOP_BUILD))/flat/$$mode.$$corner FLAT_LIBS="$$libs" \
 	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_WORK)/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_WORK)/results/asap7/fxagg_slice/base/6_final.spef \
-	    FLAT_TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(abspath $(TOP_BUILD))/final.v FLAT_TOP_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
 	    FLAT_SDC=flow/constraints/fxagg_$$mode.sdc \
 	      laypnr -exit -no_init -threads $(TOP_CORES) flow/flat_timing.tcl > $(TOP_BUILD)/flat_$$mode.$$corner.log 2>&1 \
 	      || { tail -5 $(TOP_BUILD)/flat_$$mode.$$corner.log; exit 1; }; \

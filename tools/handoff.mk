@@ -8,7 +8,7 @@ HANDOFF_TOP ?= $(SIGNOFF_TOP)
 HANDOFF_THREADS ?= 2
 
 HANDOFF_SLICE_DB = $(HANDOFF_SLICE)/results/asap7/fxagg_slice/base
-HANDOFF_TOP_DB = $(HANDOFF_TOP)/orfs/results/asap7/fxagg/base
+HANDOFF_TOP_DB = $(HANDOFF_TOP)/orfs/results/asap7/fxagg/signoff_eco
 HANDOFF_SLICE_OUT = $(abspath $(HANDOFF_OUT))/fxagg_slice
 HANDOFF_TOP_OUT = $(abspath $(HANDOFF_OUT))/fxagg
 HANDOFF_SLICE_VIEW_FILES = fxagg_slice.lef fxagg_slice_slow.lib fxagg_slice_typical.lib fxagg_slice_fast.lib \
