@@ -5,14 +5,11 @@
 # on OpenROAD's extraction of the same layout (rc_extract.tcl; report_routed.tcl with TOP_RC_SPEF),
 # repaired at small margins, and the router places and routes the edits.
 
-# the filler cells of the routed top, put back at the end: the edits' placement takes them out
-set fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend fillers [[$inst getMaster] getName]
-  }
-}
-set fillers [lsort -unique $fillers]
+# the masters of the routed top's filler cells, which go back in at the end
+set fillers [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  [$inst getMaster] getName
+}]]
 
 follow_edits
 source $::env(TOP_ROUTED_REPORT_TCL)
