@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan, R2-1 to R2-4 from the second review, and R3-1 to R3-10 from a review of the grid and clock changes of the closure runs against the requirements, made before the top was built on them. R4-1 to R4-3 come from a defect report on the laid-out design and on the project's own sign-off scripts. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
+The plan was reviewed before design work, and every finding below was shown with a concrete failing case. Findings DR1 to DR12 come from the review of the plan, R2-1 to R2-4 from the second review, and R3-1 to R3-10 from a review of the grid and clock changes of the closure runs against the requirements, made before the top was built on them. R4-1 to R4-4 come from defect reports on the laid-out design and on the project's own sign-off scripts. Each fix is part of doc/spec.rst and doc/interface.rst. Bench runs are named by their plusargs, and run records are kept in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +188,9 @@ The plan was reviewed before design work, and every finding below was shown with
      - ``flow/check_flat.py`` fails on negative flat slack in any mode and corner, on insertion over 650 ps and on skew over 120 ps, unless signoff/pending lists the miss.
      - ``make top-flat``
      - closed for the check; run U's flat misses stand in signoff/pending
+   * - R4-4
+     - serious
+     - The top's routed repair timed it on the router's own extraction, which reads the top's long nets faster than the sign-off's. Run U's repair stopped at hold +2.3 ps at FF and setup -34.3 ps at SS there; the sign-off read hold -1.2 ps at one end and setup -54.9 ps at 73 ends, and flat timing read the hold of ``fil_ready`` at -3.4 ps.
+     - A second ECO (``make top-signoff-eco``) times and repairs the routed top on OpenROAD's extraction with the platform's rules and via resistances, which equals the sign-off's SPEF on run U, in two rounds; the west outputs take 6 ps more of hold in the first ECO for flat timing. The hold rows of signoff/pending are removed.
+     - the sign-off slack check and ``make top-flat`` (``flow/check_flat.py``, which fails on run U's flat results without the hold rows)
+     - closed for hold in run V: +5.5 ps at FF at sign-off (slack and electrical run) and +6.9 ps in flat timing; setup at SS stays open (-25.5 ps at 16 ends)

@@ -351,6 +351,16 @@ standard-cell area without macros.
      - 0 router violations; top DRC not ended
      - --
      - status_crossing.rst
+   * - run V
+     - top
+     - run U's routed top repaired again, first on the router's extraction (west outputs 6 ps more), then twice on OpenROAD's extraction, GDS; own checks passed, flat hold met, flat setup listed; slice SIGNOFF PASS; top sign-off stopped by the out-of-memory killer, then slack and electrical run alone
+     - -38.3 (flow), -25.5 (sign-off, 16 ends), -83.2 (flat)
+     - -917 (flow), -92 (sign-off)
+     - +7.1 (flow), +5.5 (sign-off), +6.9 (flat)
+     - 0
+     - 0 router violations
+     - --
+     - top_signoff_eco.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)

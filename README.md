@@ -11,57 +11,60 @@ hardened once and placed eight times, and the top `fxagg` (944.624 x 453.6 um, 9
 
 <img src="doc/images/top_route.png" width="480" alt="routed top">
 
-The routed top of run U (below): the eight slices in two rows, the top's logic in the
+The routed top of run V (below): the eight slices in two rows, the top's logic in the
 west column, the margins, the middle channel and the east column, the M7 supply straps drawn and
 the power-only M8 and M9 left out. The routed slice is in
 [doc/images/slice_route.png](doc/images/slice_route.png).
 
-## Present build: run U
+## Present build: run V
 
-Run U is the layout of the RTL in which STATUS crosses to `hclk` as one held word
-(doc/design_review.rst, R4-1), built from the RTL, constraints and flow of commit 029bfc2, which
-the later commits leave as they are. The slice came out figure for figure as in release 1.0
-(commit c8d817d, runs/top_closure.rst), since its RTL did not change; the top was placed and
-routed again. Figures below come from run U (runs/status_crossing.rst) unless the row names
-another run. The routed-slack and flat timing checks now fail on any miss that
-[signoff/pending](signoff/pending) does not list by its item (R4-2, R4-3).
+Run V is run U's layout (runs/status_crossing.rst: the RTL in which STATUS crosses to `hclk` as
+one held word, doc/design_review.rst R4-1) with the top's routed repair done again: first on the
+router's extraction, then twice on OpenROAD's extraction of the routed top, which the sign-off
+runs and which reads the top's long nets slower (R4-4). Its layout comes from the RTL and
+constraints of 029bfc2 and the flow of 7469107 and ca05ca0 (165fe22 writes the same databases);
+the slice, its views and the top's placement and routing up to the repair are run U's, and the
+slice is figure for figure the release 1.0 slice (commit c8d817d). Figures below come from run V
+(runs/top_signoff_eco.rst) unless the row names another run. The routed-slack and flat timing
+checks fail on any miss that [signoff/pending](signoff/pending) does not list by its item (R4-2,
+R4-3), and no hold row is listed.
 
-| level | sign-off of run U | what failed or did not run |
+| level | sign-off of run V | what failed or did not run |
 | --- | --- | --- |
-| slice `fxagg_slice` | no verdict: the full run was stopped by the out-of-memory killer after lock, size, placement, design, structure, grid, bench (14 of 14), equiv and crossings passed; a second run (`--only`, from 06:42) then passed coverage, lvs, macros, electrical, parasitics, slack (setup +24.0 ps at SS, hold +9.7 ps at FF) and corners | mutants, gatesim, drc, routing, clocks, sdc, constrained, exceptions and goals had not ended at the stop; power, ir and record were not run on run U (all passed on the same layout in release 1.0) |
-| top `fxagg` | no verdict: the full run (from 03:30) was stopped by the out-of-memory killer at 06:50 after lock, size, design, structure, equiv, rtl, bench (15 of 15), coverage, gatesim (22 of 22), crossings, mutants, placement, grid, parasitics and corners passed | OPEN lvs (the wells tool row), OPEN electrical (3 slew pins), FAIL slack on hold at FF (-1.2 ps), which its pending file, read at its start, did not list yet and which now stands on its rows, besides the listed setup; DRC (about 476 of 874 windows), clocks, power, ir, routing, levels and record had not ended |
+| slice `fxagg_slice` | **SIGNOFF PASS**: the full run (`-j 4 --record`, 14:44 to 18:57 UTC on 2026-12-24, started at commit b67c112; the later commits change only the top's flow, the documents and the top's pending rows) passed 28 checks, among them slack (setup +24.0 ps at SS, hold +9.7 ps at FF), drc (0 markers on 84 of the 420 windows that it draws), lvs, ir (0.299%), power (108.62 mW), clocks (latency 282.7 ps, skew 32.5 ps), mutants (26 of 30, 18 of 20 in control logic) and goals; levels, faults and record are not applicable (the record was written to runs/signoff.csv) | nothing |
+| top `fxagg` | no verdict: the full run (`-j 4 --record`, from 16:13) was stopped by the out-of-memory killer at 18:37, after lock, size, structure, design, rtl, equiv, bench (15 of 15), coverage, gatesim (22 of 22), mutants, crossings (11 of 11) and power passed and lvs ended OPEN on the wells tool row. A run of slack and electrical alone (`--only slack,electrical -j 4`, from 18:50) timed every mode and corner: setup -25.5 ps at SS at 16 of 35,756 ends (-91.7 ps in all), from the input `bk1_ready` to the enable of `u_egress.u_bk1.u_spare_gate`; hold +5.5 ps at FF, no end missing, in func and shift; one slew pin, `_35903_/A1` at 0.373 ns at SS (its reports; the check's own line had not printed at 19:55, its bist sessions still running) | DRC, clocks, ir, placement, grid, routing, macros, parasitics, sdc, constrained, exceptions, levels, goals and record did not end; the full run needs more than the memory that this machine had beside the slice's run and a CI run, and more time than a session leaves |
 
-Neither level is signed off. `signoff run --release` was not run at either level, since the
-release bars fail on any open item. The hand-off views were not written again for run U
-(`make handoff`; release 1.0's are described in doc/integration.rst).
+The slice is signed off. The top is not. `signoff run --release` was not run at either level;
+the top's release bars fail on any open item. The hand-off views were not written again for run
+V (`make handoff`; release 1.0's are described in doc/integration.rst).
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels, run U (029bfc2) |
-| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, run U (029bfc2) |
-| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, run U (029bfc2) |
-| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, run U (029bfc2); `make bench-crossing` |
-| testbench time | under 40 s | 54 s at the slice and 58 s at the top, on a machine shared with the layout runs (the bench check's note); missed | sign-off bench, run U (029bfc2) |
-| mutants caught | at least 26 of 30, and 14 of 20 in control logic | the top's mutants check passes (2 of 2 items); the slice's not judged on run U (26 of 30 and 18 of 20 in release 1.0) | top sign-off of run U; runs/mutants.rst |
-| RTL lines and branches covered | at least 90% each | the top's coverage check passes (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 (c8d817d) | sign-off coverage |
-| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run U) and of the slice (CI at 8a3b3b3) | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels, run U (029bfc2) |
-| reset, scan shift, BIST on the final netlists | all pass | pass at the top (run U): all 20 chains shift (125,324 flops), BIST 40,816 cycles, the flag check trips; the top's sign-off gatesim 22 of 22 | `make signoff-top-checks`; sign-off gatesim |
-| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode (release 1.0, c8d817d, the same layout) | slice sign-off |
-| slice static drop | at most 0.5% | 0.299% VDD, 0.268% VSS at 108.58 mW (release 1.0, c8d817d, the same layout) | slice sign-off ir; [drop map](doc/images/slice_drop_VDD.png) |
-| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS (sign-off, release 1.0, c8d817d), 273.1 ps mean insertion (flow, run U), skew 32.5 ps | slice sign-off clocks |
+| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels' runs on run V |
+| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, both levels' runs on run V |
+| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, both levels' runs on run V |
+| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, both levels' runs on run V; `make bench-crossing` |
+| testbench time | under 40 s | 74 s at the slice and 81 s at the top, with both levels' sign-offs running side by side (the bench check's note; 54 s and 58 s in run U); missed | sign-off bench, both levels' runs on run V |
+| mutants caught | at least 26 of 30, and 14 of 20 in control logic | slice 26 of 30 and 18 of 20; the top's mutants check passes (2 of 2 items) | sign-off mutants, both levels' runs on run V; runs/mutants.rst |
+| RTL lines and branches covered | at least 90% each | the coverage check passes at both levels (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 (c8d817d) | sign-off coverage, both levels' runs on run V |
+| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run V) and of the slice (CI at 8a3b3b3); sign-off equiv 6 of 6 at both levels | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels' runs on run V |
+| reset, scan shift, BIST on the final netlists | all pass | pass at the top (run V): all 20 chains shift, BIST ends and the flag check trips; the top's sign-off gatesim 22 of 22 | `make signoff-top-checks`; sign-off gatesim, run V |
+| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode; slack 54 of 54 items | slice sign-off, run V (the slice of release 1.0) |
+| slice static drop | at most 0.5% | 0.299% at 108.62 mW | slice sign-off ir, run V; [drop map](doc/images/slice_drop_VDD.png) (release 1.0) |
+| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS, skew 32.5 ps (sign-off); 273.1 ps mean insertion (flow) | slice sign-off clocks, run V |
 | slice cells, utilization | planned 72,000 at synthesis | 78,983 at synthesis, 97,058 placed, 64.95% | slice sign-off |
-| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 71,250 | `flow/check_layout.py`, run U (029bfc2) |
-| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run U (029bfc2) |
-| slice DRC and LVS | clean | DRC 0 markers judged on 84 of 420 windows, LVS pass, 0 router violations (release 1.0, c8d817d, the same GDS) | slice sign-off |
-| top routed (flow extraction) | slack not negative | setup -34.3 ps at SS (TNS -718.3 ps), hold +2.3 ps at FF, 0 router violations | top ECO stage, run U (029bfc2); CI the same |
-| top sign-off timing | slack not negative | setup -54.9 ps at SS (73 ends, func and bist), hold -1.2 ps at FF (1 end, every mode); 3 slew pins up to 0.373 ns | top sign-off slack and electrical, run U (029bfc2) |
-| top flat timing, both netlists | slack not negative | setup -62.4 ps at SS (func, bist), +108.0 ps at FF; hold +24.2 ps at SS and -3.4 ps at FF (`fil_ready`); shift +4,156.4 ps | `make top-flat` (`flow/check_flat.py`), run U (029bfc2) |
-| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.4 ps and 11.6 ps at SS, 595.7 ps and 10.3 ps at FF | `make top-flat`, run U (029bfc2) |
-| top sign-off | SIGNOFF PASS | not signed off at either level (above); open items below, each on its pending row | top sign-off |
-| peak power | recorded | 108.58 mW a slice (TT, sign-off of release 1.0); the top's own cells not measured since run L (20.21 mW); the block about 889 mW | runs/peak_power.rst |
-| drop at 1.25 times peak power, both levels | at most 3% | not judged on run U or release 1.0: the top's power and drop checks did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver`; runs/peak_power.rst |
+| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 72,654 | `flow/check_layout.py`, run V |
+| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run V |
+| slice DRC and LVS | clean | DRC 0 markers on 84 of 420 windows, LVS pass, 0 router violations | slice sign-off, run V |
+| top routed (the router's extraction) | slack not negative | setup -38.3 ps at SS (TNS -916.7 ps), hold +10.6 ps at SS and +7.1 ps at FF, 0 router violations | second ECO's last round, run V |
+| top sign-off timing | slack not negative | setup -25.5 ps at SS at 16 of 35,756 ends, -91.7 ps in all (release 1.0: -28.8 ps at 6 ends, -49.8 ps; run U: -54.9 ps at 73 ends); hold +5.5 ps at FF, no end missing (run U -1.2 ps); one slew pin at 0.373 ns (release 1.0: one at 0.360 ns; run U: three) | top sign-off slack and electrical (`--only`), run V |
+| top flat timing, both netlists | slack not negative | setup -83.2 ps at SS (func, bist; the output `fil_ready`, whose hold took 10.3 ps more), +117.4 ps at FF; hold +24.2 ps at SS and +6.9 ps at FF (`fil_ready`); shift +4,154.6 ps | `make top-flat` (`flow/check_flat.py`), run V |
+| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.8 ps and 11.5 ps at SS, 595.9 ps and 10.3 ps at FF | `make top-flat`, run V |
+| top sign-off | SIGNOFF PASS | the slice is signed off; the top is not (above); open items below, each on its pending row | both levels' sign-off runs, run V |
+| peak power | recorded | 108.62 mW a slice (TT, slice sign-off of run V); the top's power check passed on run V, but its run did not end and wrote no figure; the top's own cells not measured since run L (20.21 mW); the block about 890 mW | runs/peak_power.rst |
+| drop at 1.25 times peak power, both levels | at most 3% | not judged on runs U and V or release 1.0: the top's drop check did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver`; runs/peak_power.rst |
 | die | 428,482 um2 | 428,481 um2 (944.624 x 453.6 um) | sign-off size |
 
 ## Open
@@ -70,42 +73,47 @@ Each open item of the top stands in [signoff/pending](signoff/pending) with its 
 keyed to the sign-off items that it names, or, for a miss of the project's own checks, under a
 key without a colon.
 
-- Top setup at SS (`fxagg:slack:setup/func/SS`, `fxagg:slack:setup/bist/SS`): -54.9 ps at 73 of
-  35,665 ends in run U (u_reset.core_rst_n[7] into u_config.far_valid[3], and the configuration
-  bus, the reset fan-out, the fill and broadcast trunks and the egress behind it), where the
-  release build read -28.8 ps at 6 ends. The placement moved with the new netlist; the routed
-  repair stopped at -34.3 ps in the flow's extraction, and the 5% derate on about 875 ps of
-  clock costs the rest.
-- Top hold at FF (`fxagg:slack:hold/func/FF`, `.../shift/FF`, `.../bist/FF`): -1.2 ps at one end,
-  u_broadcast.hold_data[49] into u_broadcast.trunk_data[49], read at +2.3 ps or better by the
-  flow's extraction.
-- Top slew (`fxagg:electrical:slew/*/*`): 3 pins, worst _35903_/A1 at 0.373 ns at SS against
-  0.32 ns. The items name no pin, so this row covers every slew item.
-- Flat timing (`flat_setup_func_slow`, `flat_setup_bist_slow`, `flat_hold_*_fast`): -62.4 ps at SS
-  and -3.4 ps of hold at FF at the output `fil_ready`, in `make top-flat`.
-- Clock insertion (`flat_insertion_slow`, DR9): 875.4 ps at SS against 650 ps. The far slices'
+- Top setup at SS (`fxagg:slack:setup/func/SS`, `fxagg:slack:setup/bist/SS`): -25.5 ps at 16 of 35,756 ends
+  in run V's sign-off timing, -91.7 ps in all, from the input `bk1_ready` to the enable of
+  `u_egress.u_bk1.u_spare_gate`. That is 3.3 ps better than the release build's worst end, but
+  ten ends more and 41.9 ps more in all, so the release figures are not all recovered.
+  The misses are the enables of clock gates in the egress, the normalizer and the book chains,
+  the configuration bus to the far registers and the fill and broadcast trunks; the repair on
+  OpenROAD's extraction stopped where, by its estimate, 1% of the period would cost 43% of the
+  top's cell area.
+- Top slew (`fxagg:electrical:slew/*/*`): one pin, `_35903_/A1` at 0.373 ns at SS against
+  0.32 ns, at the end of 220 um of M7 across a slice of the south row, which no repeater can
+  split; the release build had one such pin at 0.360 ns. The items name no pin, so this row
+  covers every slew item.
+- Flat setup (`flat_setup_func_slow`, `flat_setup_bist_slow`): -83.2 ps at SS at the output
+  `fil_ready` in `make top-flat`, 21 ps worse than run U, since its path took 10.3 ps more at FF
+  to meet flat hold (+6.9 ps). The port's window between the flat budgets is negative under the
+  5% derate on about 875 ps of divergent clock.
+- Clock insertion (`flat_insertion_slow`, DR9): 875.8 ps at SS against 650 ps. The far slices'
   clock pins lie about 1,028 um of wire from the clock pin at the northwest corner, and at the
   least delay per um (a BUFx16f every 170 um) with the slice's own 273 ps the cap can't be met
   from that corner (doc/design_review.rst, R3-7).
 - Port registers against the mean clock arrival (`fxagg:clocks`): in run Q 0 of 691 registers
-  over 41.65 ps at SS, 45 at TT and 237 at FF; not judged on run U (the clocks check had not
-  ended).
+  over 41.65 ps at SS, 45 at TT and 237 at FF; not judged on runs U and V (the clocks checks did
+  not end).
 - Top static drop (`fxagg:ir`): 1.87% (VDD) and 1.97% (VSS) at 885 mW in the sign-off's solver
-  on run T's grid; not judged by the check on run U. The worst point is the middle of
+  on run T's grid; not judged by the check on runs U and V. The worst point is the middle of
   `u_slice2`, 25 um from the bump columns, where the current runs sideways on M8.
-- Wells (`fxagg:lvs:wells`, a tool row, tried again on run U): the check counts the n-wells inside
-  the slice cells but none of their taps, and reads 5,328 n-wells without a tap. `flow/check_wells.py`
-  stands in and finds all 7,078 n-wells of run U's GDS reaching a tap.
-- Records (`fxagg:record`): runs/signoff.csv still holds run L's figures for the top (setup -75.4 ps), since run U's full
-  sign-off, started with --record, did not end.
-- Sign-off runs on this 47 GB machine: both levels' full runs, side by side with the top's own
-  checks, ran out of memory (runs/status_crossing.rst). The top's full run must run alone, and
-  takes more than the time left in a session after a rebuild.
-- The testbench's runs take 54 s at the slice and 58 s at the top, over the 40 s aimed at, on a
-  machine shared with the layout runs.
-- Mutants still alive: the top's 13 (the broadcast ignores slice 0's release) and, at release
-  1.0, the slice's 4 (the credit port's round-robin order) and 90 (a fill into half 1 of entry 16
-  dropped); the others are argued equivalent at the ports (runs/mutants.rst).
+- Wells (`fxagg:lvs:wells`, a tool row, tried again on run V): the check counts the n-wells
+  inside the slice cells but none of their taps, and reads 5,328 n-wells without a tap.
+  `flow/check_wells.py` stands in and finds all 7,078 n-wells of run V's GDS reaching a tap.
+- Records (`fxagg:record`): runs/signoff.csv holds run L's figures for the top (setup
+  -75.4 ps), since run V's full sign-off, started with --record, did not end; the slice's
+  figures are run V's.
+- The top's full sign-off: run V's was stopped by the out-of-memory killer at 18:37, with its
+  Python at 17.5 GB, while the slice's full run and a CI run went beside it
+  (runs/top_signoff_eco.rst). It needs the machine to itself and more time than a session
+  leaves after a layout change: its DRC alone draws 874 windows.
+- The testbench's runs take 74 s at the slice and 81 s at the top in run V's sign-off runs (54 s
+  and 58 s in run U), over the 40 s aimed at, on a machine shared with other runs.
+- Mutants still alive: the top's 13 (the broadcast ignores slice 0's release) and the slice's 4
+  (the credit port's round-robin order); in run V's draws the top's 15, 28 and 29 and the
+  slice's 5 and 16 survived too, which runs/mutants.rst argues equivalent at the ports.
 - Open review findings: the drop solver's model of a slice's draw (R3-2), a trunk on the wide
   rule (R3-8) and the port registers' balance at TT and FF (R3-9), in doc/design_review.rst.
 
@@ -113,7 +121,7 @@ key without a colon.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command (`.ci/run`; 3,021 s on a clean checkout of 8a3b3b3, with both levels' sign-offs running beside it): model tests and cases, the testbench and the status crossing bench, mutants and coverage at both levels through the sign-off command; both levels at full size through detailed routing, the top placed and routed on the routed slice's views; on each placed level the floorplan, slack, macro, grid, SLVT and channel checks and early sign-off, on each routed level the router's violations and opens and setup and hold at both corners; equivalence and gate-level runs of both levels' final netlists. A negative routed slack fails unless signoff/pending lists it for that kind and corner, by a sign-off row such as `fxagg:slack:setup/func/SS` or an own row `route_KIND_LEVEL_CORNER`. |
+| `make ci` | the test command (`.ci/run`; 3,287 s on a clean checkout of 165fe22, beside the slice's full sign-off; its routed top read setup -38.3 ps and hold +7.1 ps at FF, as run V): model tests and cases, the testbench and the status crossing bench, mutants and coverage at both levels through the sign-off command; both levels at full size through detailed routing, the top placed and routed on the routed slice's views; on each placed level the floorplan, slack, macro, grid, SLVT and channel checks and early sign-off, on each routed level the router's violations and opens and setup and hold at both corners; equivalence and gate-level runs of both levels' final netlists. A negative routed slack fails unless signoff/pending lists it for that kind and corner, by a sign-off row such as `fxagg:slack:setup/func/SS` or an own row `route_KIND_LEVEL_CORNER`. |
 | `make signoff` | both levels to GDS, the full sign-off of each (the top's after the slice's, whose run it reads), and the project's own checks: equivalence, gate-level reset, scan and BIST on the final netlists, SLVT, channels, n-well taps, flat timing in every mode at both corners, held to non-negative slack, 650 ps of insertion and 120 ps of skew across slices (`flow/check_flat.py`), and the drop budget of both levels |
 | `make release` | the sign-off command's release bars at each level on the layouts of `make signoff` |
 | `make handoff` | the views for chip integration from the `make signoff` build (doc/integration.rst) |
