@@ -129,7 +129,7 @@ and record did not end, and runs/signoff.csv keeps run L's rows for the top.
 A run of the top's slack and electrical checks alone (``--only slack,electrical -j 4``, from
 18:50) timed every mode and corner of run V. In its timing reports (func, SS and FF):
 
-* setup at SS: -25.5 ps at 16 of 35,756 ends, -91.7 ps in all, from the input ``bk1_ready`` to
+* setup at SS: -25.5 ps at 16 of 35,665 ends, -91.7 ps in all, from the input ``bk1_ready`` to
   the enable of ``u_egress.u_bk1.u_spare_gate``; then ``u_config.middle_wdata[9]`` into
   ``u_config.far_wdata[105]`` -12.4 ps, ``u_broadcast.ready`` into the normalizer's clock-gate
   enable -9.5 ps, ``u_slice0`` into a north book-chain gate -7.7 ps;
@@ -137,8 +137,17 @@ A run of the top's slack and electrical checks alone (``--only slack,electrical 
   missing, in func and shift alike;
 * slew: one pin, ``_35903_/A1``, 0.373 ns at SS, 0.361 ns at TT, 0.355 ns at FF.
 
-The func and shift sessions had ended at 19:55; the bist sessions, whose constraints are func's
-with the BIST controls set, were still running, so the check's own line is not quoted here.
+The run ended at 20:02 with both checks open, each failure on its row::
+
+    OPEN  electrical   10 of 19 items passed, 4252 s
+            fail slew/func/SS: 1 pins over; worst _35903_/A1 0.373 ns (at most 0.32)
+    OPEN  slack        52 of 54 items passed, 4256 s
+            fail setup/func/SS: -0.025462 ns (at least 0), bk1_ready to u_egress.u_bk1.u_spare_gate.u_icg/ENA; 16 of 35665 endpoints miss, by 0.09168 ns in all
+            fail setup/bist/SS: -0.025462 ns (at least 0), ...; 16 of 35665 endpoints miss, by 0.09168 ns in all
+    figures: period_ns=0.833 setup_slack_ns=-0.025462 hold_slack_ns=0.005523
+    SIGNOFF PARTIAL fxagg (not signed off): 0 passed; open: slack, electrical; ...
+
+Every hold item passed, in every mode at every corner.
 
 Against the release build (-28.8 ps at 6 ends, -49.8 ps in all; one slew pin at 0.360 ns) the
 worst end is 3.3 ps better and hold is met with 5.5 ps to spare, but ten more ends miss and the

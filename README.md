@@ -32,7 +32,7 @@ R4-3), and no hold row is listed.
 | level | sign-off of run V | what failed or did not run |
 | --- | --- | --- |
 | slice `fxagg_slice` | **SIGNOFF PASS**: the full run (`-j 4 --record`, 14:44 to 18:57 UTC on 2026-12-24, started at commit b67c112; the later commits change only the top's flow, the documents and the top's pending rows) passed 28 checks, among them slack (setup +24.0 ps at SS, hold +9.7 ps at FF), drc (0 markers on 84 of the 420 windows that it draws), lvs, ir (0.299%), power (108.62 mW), clocks (latency 282.7 ps, skew 32.5 ps), mutants (26 of 30, 18 of 20 in control logic) and goals; levels, faults and record are not applicable (the record was written to runs/signoff.csv) | nothing |
-| top `fxagg` | no verdict: the full run (`-j 4 --record`, from 16:13) was stopped by the out-of-memory killer at 18:37, after lock, size, structure, design, rtl, equiv, bench (15 of 15), coverage, gatesim (22 of 22), mutants, crossings (11 of 11) and power passed and lvs ended OPEN on the wells tool row. A run of slack and electrical alone (`--only slack,electrical -j 4`, from 18:50) timed every mode and corner: setup -25.5 ps at SS at 16 of 35,756 ends (-91.7 ps in all), from the input `bk1_ready` to the enable of `u_egress.u_bk1.u_spare_gate`; hold +5.5 ps at FF, no end missing, in func and shift; one slew pin, `_35903_/A1` at 0.373 ns at SS (its reports; the check's own line had not printed at 19:55, its bist sessions still running) | DRC, clocks, ir, placement, grid, routing, macros, parasitics, sdc, constrained, exceptions, levels, goals and record did not end; the full run needs more than the memory that this machine had beside the slice's run and a CI run, and more time than a session leaves |
+| top `fxagg` | no verdict: the full run (`-j 4 --record`, from 16:13) was stopped by the out-of-memory killer at 18:37, after lock, size, structure, design, rtl, equiv, bench (15 of 15), coverage, gatesim (22 of 22), mutants, crossings (11 of 11) and power passed and lvs ended OPEN on the wells tool row. A run of slack and electrical alone (`--only slack,electrical -j 4`, from 18:50) timed every mode and corner: setup -25.5 ps at SS at 16 of 35,665 ends (-91.7 ps in all), from the input `bk1_ready` to the enable of `u_egress.u_bk1.u_spare_gate`; hold +5.5 ps at FF, no end missing, in func and shift; one slew pin, `_35903_/A1` at 0.373 ns at SS; the run ended SIGNOFF PARTIAL with slack (52 of 54 items) and electrical (10 of 19) open, each failure on its row, and every hold item passed | DRC, clocks, ir, placement, grid, routing, macros, parasitics, sdc, constrained, exceptions, levels, goals and record did not end; the full run needs more than the memory that this machine had beside the slice's run and a CI run, and more time than a session leaves |
 
 The slice is signed off. The top is not. `signoff run --release` was not run at either level;
 the top's release bars fail on any open item. The hand-off views were not written again for run
@@ -59,7 +59,7 @@ V (`make handoff`; release 1.0's are described in doc/integration.rst).
 | channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run V |
 | slice DRC and LVS | clean | DRC 0 markers on 84 of 420 windows, LVS pass, 0 router violations | slice sign-off, run V |
 | top routed (the router's extraction) | slack not negative | setup -38.3 ps at SS (TNS -916.7 ps), hold +10.6 ps at SS and +7.1 ps at FF, 0 router violations | second ECO's last round, run V |
-| top sign-off timing | slack not negative | setup -25.5 ps at SS at 16 of 35,756 ends, -91.7 ps in all (release 1.0: -28.8 ps at 6 ends, -49.8 ps; run U: -54.9 ps at 73 ends); hold +5.5 ps at FF, no end missing (run U -1.2 ps); one slew pin at 0.373 ns (release 1.0: one at 0.360 ns; run U: three) | top sign-off slack and electrical (`--only`), run V |
+| top sign-off timing | slack not negative | setup -25.5 ps at SS at 16 of 35,665 ends, -91.7 ps in all (release 1.0: -28.8 ps at 6 ends, -49.8 ps; run U: -54.9 ps at 73 ends); hold +5.5 ps at FF, no end missing (run U -1.2 ps); one slew pin at 0.373 ns (release 1.0: one at 0.360 ns; run U: three) | top sign-off slack and electrical (`--only`), run V |
 | top flat timing, both netlists | slack not negative | setup -83.2 ps at SS (func, bist; the output `fil_ready`, whose hold took 10.3 ps more), +117.4 ps at FF; hold +24.2 ps at SS and +6.9 ps at FF (`fil_ready`); shift +4,154.6 ps | `make top-flat` (`flow/check_flat.py`), run V |
 | clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.8 ps and 11.5 ps at SS, 595.9 ps and 10.3 ps at FF | `make top-flat`, run V |
 | top sign-off | SIGNOFF PASS | the slice is signed off; the top is not (above); open items below, each on its pending row | both levels' sign-off runs, run V |
@@ -73,7 +73,7 @@ Each open item of the top stands in [signoff/pending](signoff/pending) with its 
 keyed to the sign-off items that it names, or, for a miss of the project's own checks, under a
 key without a colon.
 
-- Top setup at SS (`fxagg:slack:setup/func/SS`, `fxagg:slack:setup/bist/SS`): -25.5 ps at 16 of 35,756 ends
+- Top setup at SS (`fxagg:slack:setup/func/SS`, `fxagg:slack:setup/bist/SS`): -25.5 ps at 16 of 35,665 ends
   in run V's sign-off timing, -91.7 ps in all, from the input `bk1_ready` to the enable of
   `u_egress.u_bk1.u_spare_gate`. That is 3.3 ps better than the release build's worst end, but
   ten ends more and 41.9 ps more in all, so the release figures are not all recovered.
