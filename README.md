@@ -42,30 +42,30 @@ V (`make handoff`; release 1.0's are described in doc/integration.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels' runs on run V |
-| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, both levels' runs on run V |
-| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, both levels' runs on run V |
-| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, both levels' runs on run V; `make bench-crossing` |
-| testbench time | under 40 s | 74 s at the slice and 81 s at the top, with both levels' sign-offs running side by side (the bench check's note; 54 s and 58 s in run U); missed | sign-off bench, both levels' runs on run V |
-| mutants caught | at least 26 of 30, and 14 of 20 in control logic | slice 26 of 30 and 18 of 20; the top's mutants check passes (2 of 2 items) | sign-off mutants, both levels' runs on run V; runs/mutants.rst |
-| RTL lines and branches covered | at least 90% each | the coverage check passes at both levels (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 (c8d817d) | sign-off coverage, both levels' runs on run V |
-| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run V) and of the slice (CI at 8a3b3b3); sign-off equiv 6 of 6 at both levels | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels' runs on run V |
-| reset, scan shift, BIST on the final netlists | all pass | pass at the top (run V): all 20 chains shift, BIST ends and the flag check trips; the top's sign-off gatesim 22 of 22 | `make signoff-top-checks`; sign-off gatesim, run V |
-| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode; slack 54 of 54 items | slice sign-off, run V (the slice of release 1.0) |
-| slice static drop | at most 0.5% | 0.299% at 108.62 mW | slice sign-off ir, run V; [drop map](doc/images/slice_drop_VDD.png) (release 1.0) |
-| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS, skew 32.5 ps (sign-off); 273.1 ps mean insertion (flow) | slice sign-off clocks, run V |
-| slice cells, utilization | planned 72,000 at synthesis | 78,983 at synthesis, 97,058 placed, 64.95% | slice sign-off |
-| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 72,654 | `flow/check_layout.py`, run V |
-| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run V |
-| slice DRC and LVS | clean | DRC 0 markers on 84 of 420 windows, LVS pass, 0 router violations | slice sign-off, run V |
-| top routed (the router's extraction) | slack not negative | setup -38.3 ps at SS (TNS -916.7 ps), hold +10.6 ps at SS and +7.1 ps at FF, 0 router violations | second ECO's last round, run V |
-| top sign-off timing | slack not negative | setup -25.5 ps at SS at 16 of 35,665 ends, -91.7 ps in all (release 1.0: -28.8 ps at 6 ends, -49.8 ps; run U: -54.9 ps at 73 ends); hold +5.5 ps at FF, no end missing (run U -1.2 ps); one slew pin at 0.373 ns (release 1.0: one at 0.360 ns; run U: three) | top sign-off slack and electrical (`--only`), run V |
-| top flat timing, both netlists | slack not negative | setup -83.2 ps at SS (func, bist; the output `fil_ready`, whose hold took 10.3 ps more), +117.4 ps at FF; hold +24.2 ps at SS and +6.9 ps at FF (`fil_ready`); shift +4,154.6 ps | `make top-flat` (`flow/check_flat.py`), run V |
-| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.8 ps and 11.5 ps at SS, 595.9 ps and 10.3 ps at FF | `make top-flat`, run V |
-| top sign-off | SIGNOFF PASS | the slice is signed off; the top is not (above); open items below, each on its pending row | both levels' sign-off runs, run V |
-| peak power | recorded | 108.62 mW a slice (TT, slice sign-off of run V); the top's power check passed on run V, but its run did not end and wrote no figure; the top's own cells not measured since run L (20.21 mW); the block about 890 mW | runs/peak_power.rst |
-| drop at 1.25 times peak power, both levels | at most 3% | not judged on runs U and V or release 1.0: the top's drop check did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver`; runs/peak_power.rst |
-| die | 428,482 um2 | 428,481 um2 (944.624 x 453.6 um) | sign-off size |
+| update interval, sustained workload | at most 136 cycles | 131 | sign-off bench, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| first book after a ladder update | at most 32 cycles | 31 | sign-off bench, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| fill visible to credit reads | at most 6 cycles | 5 | sign-off bench, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| testbench runs | all pass | 14 of 14 (slice), 15 of 15 (top); the status crossing bench passes | sign-off bench, both levels' runs on run V (slice at b67c112, top at ca05ca0); `make bench-crossing` |
+| testbench time | under 40 s | 74 s at the slice and 81 s at the top, with both levels' sign-offs running side by side (the bench check's note; 54 s and 58 s in run U); missed | sign-off bench, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| mutants caught | at least 26 of 30, and 14 of 20 in control logic | slice 26 of 30 and 18 of 20; the top's mutants check passes (2 of 2 items) | sign-off mutants, both levels' runs on run V (slice at b67c112, top at ca05ca0); runs/mutants.rst |
+| RTL lines and branches covered | at least 90% each | the coverage check passes at both levels (3 of 3 items); 99.1% and 98.4% (slice), 99.1% and 98.0% (top) in release 1.0 (c8d817d) | sign-off coverage, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| equivalence to the RTL | proved at both levels | EQUIVALENT: synthesized and final netlists of the top (run V) and of the slice (CI at 8a3b3b3); sign-off equiv 6 of 6 at both levels | `make eqcheck-top`, `make eqcheck-slice`; sign-off equiv, both levels' runs on run V (slice at b67c112, top at ca05ca0) |
+| reset, scan shift, BIST on the final netlists | all pass | pass at the top (run V): all 20 chains shift, BIST ends and the flag check trips; the top's sign-off gatesim 22 of 22 | `make signoff-top-checks`; sign-off gatesim, run V (ca05ca0) |
+| slice timing (sign-off) | met | setup +24.0 ps at SS, hold +9.7 ps at FF, every mode; slack 54 of 54 items | slice sign-off, run V (b67c112; the slice of release 1.0) |
+| slice static drop | at most 0.5% | 0.299% at 108.62 mW | slice sign-off ir, run V (b67c112); [drop map](doc/images/slice_drop_VDD.png) (release 1.0) |
+| slice clock | 280 ps of the 650 ps | 282.7 ps latency at SS, skew 32.5 ps (sign-off); 273.1 ps mean insertion (flow) | slice sign-off clocks, run V (b67c112) |
+| slice cells, utilization | planned 72,000 at synthesis | 78,983 at synthesis, 97,058 placed, 64.95% | slice sign-off, run V (b67c112) |
+| SLVT share | at most 25% of cells | slice 24.0%, top 0% of 72,654 | `flow/check_layout.py`, run V (ca05ca0) |
+| channels between slices | at most 12 um | 12.000 um | `flow/check_layout.py`, run V (ca05ca0) |
+| slice DRC and LVS | clean | DRC 0 markers on 84 of 420 windows, LVS pass, 0 router violations | slice sign-off, run V (b67c112) |
+| top routed (the router's extraction) | slack not negative | setup -38.3 ps at SS (TNS -916.7 ps), hold +10.6 ps at SS and +7.1 ps at FF, 0 router violations | second ECO's last round, run V (ca05ca0); CI at 165fe22 the same |
+| top sign-off timing | slack not negative | setup -25.5 ps at SS at 16 of 35,665 ends, -91.7 ps in all (release 1.0: -28.8 ps at 6 ends, -49.8 ps; run U: -54.9 ps at 73 ends); hold +5.5 ps at FF, no end missing (run U -1.2 ps); one slew pin at 0.373 ns (release 1.0: one at 0.360 ns; run U: three) | top sign-off slack and electrical (`--only`), run V (165fe22) |
+| top flat timing, both netlists | slack not negative | setup -83.2 ps at SS (func, bist; the output `fil_ready`, whose hold took 10.3 ps more), +117.4 ps at FF; hold +24.2 ps at SS and +6.9 ps at FF (`fil_ready`); shift +4,154.6 ps | `make top-flat` (`flow/check_flat.py`), run V (ca05ca0) |
+| clock insertion and skew across slices (DR9) | at most 650 ps and 120 ps | 875.8 ps and 11.5 ps at SS, 595.9 ps and 10.3 ps at FF | `make top-flat`, run V (ca05ca0) |
+| top sign-off | SIGNOFF PASS | the slice is signed off; the top is not (above); open items below, each on its pending row | both levels' sign-off runs, run V (slice at b67c112, top at ca05ca0 and 165fe22) |
+| peak power | recorded | 108.62 mW a slice (TT, slice sign-off of run V); the top's power check passed on run V, but its run did not end and wrote no figure; the top's own cells not measured since run L (20.21 mW); the block about 890 mW | slice sign-off power, run V (b67c112); runs/peak_power.rst for run L |
+| drop at 1.25 times peak power, both levels | at most 3% | not judged on runs U and V or release 1.0: the top's drop check did not end; on run T's grid the sign-off's solver read 1.87% VDD and 1.97% VSS at 1.0 times and 2.862% and 3.011% at 1.25 times with the slice's earlier drop added | `make ir-budget-signoff-solver` on run T's grid; runs/peak_power.rst |
+| die | 428,482 um2 | 428,481 um2 (944.624 x 453.6 um) | sign-off size, run V (ca05ca0) |
 
 ## Open
 
