@@ -192,6 +192,7 @@ TOP_SIGNOFF_ECO_MAX_SLEW ?= 300
 # delay at FF and its setup at SS went from +44.8 ps to -23.7 ps. The top's own cells are few,
 # so the repair may spend more area on setup (TOP_SIGNOFF_ECO_AREA_PER_PERIOD).
 TOP_SIGNOFF_ECO_AREA_PER_PERIOD ?= 60
+include $(CURDIR)/flow/top/skew.mk
 TOP_RC_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
   $(TOP_PLATFORM)/lef/fakeram7_128x64.lef $(FXAGG_SLICE_VIEWS)/fxagg_slice.lef
@@ -213,13 +214,14 @@ define top_signoff_eco_round
 	  TOP_SIGNOFF_ECO_SETUP_MARGIN=$(TOP_SIGNOFF_ECO_SETUP_MARGIN) TOP_SIGNOFF_ECO_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_HOLD_MARGIN) \
 	  TOP_SIGNOFF_ECO_MAX_SLEW=$(TOP_SIGNOFF_ECO_MAX_SLEW) TOP_PORT_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_PORT_MARGIN) \
 	  TOP_SLICE_HOLD_MARGIN=$(TOP_SIGNOFF_ECO_PORT_MARGIN) TOP_SIGNOFF_ECO_AREA_PER_PERIOD=$(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) \
+	  $(TOP_SKEW_SETTINGS) \
 	  do-6_1_fill
 	cp $(TOP_FINAL_LOGS)/6_1_fill.log $(TOP_BUILD)/signoff_eco_$(2).log
 	cp $(TOP_FINAL_RESULTS)/6_1_fill.odb $(TOP_BUILD)/signoff_eco_$(2).odb
 endef
 
 $(TOP_BUILD)/signoff_eco.inputs: $(TOP_BUILD)/eco.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/eco.odb flow/top/write_def.tcl flow/top/rc_extract.tcl $(TOP_RC_LEFS) $(TOP_ROUTE_CONFIG) tools/hooks/top_signoff_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_HOLD_MARGIN) $(TOP_SIGNOFF_ECO_PORT_MARGIN) $(TOP_SIGNOFF_ECO_MAX_SLEW))
+	$(call top_digest,$(TOP_BUILD)/eco.odb flow/top/write_def.tcl flow/top/rc_extract.tcl $(TOP_RC_LEFS) $(TOP_ROUTE_CONFIG) tools/hooks/top_signoff_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/skew.mk flow/top/useful_skew.tcl flow/top/edge_cells.tcl flow/top/output_trim.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_HOLD_MARGIN) $(TOP_SIGNOFF_ECO_PORT_MARGIN) $(TOP_SIGNOFF_ECO_MAX_SLEW) $(TOP_SKEW_SETTINGS))
 
 # two rounds, each on a fresh extraction of the last; the last round's log stays as the
 # variant's 6_1_fill.log, which the route check reads

@@ -34,7 +34,20 @@ proc eco_slack {label} {
 }
 
 eco_slack before
+# cells at either end of a long net over a slice move to the slice's edge
+if {[info exists ::env(TOP_EDGE_CELLS_TCL)]} {
+  source $::env(TOP_EDGE_CELLS_TCL)
+}
+# weak cells on the paths to the outputs with a narrow window are sized up
+if {[info exists ::env(TOP_OUTPUT_TRIM_TCL)]} {
+  source $::env(TOP_OUTPUT_TRIM_TCL)
+}
 repair_design
+# ends that sizing cannot reach get their registers' or clock gates' clocks delayed first
+if {[info exists ::env(TOP_USEFUL_SKEW_TCL)]} {
+  source $::env(TOP_USEFUL_SKEW_TCL)
+  eco_slack skewed
+}
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
