@@ -1,12 +1,20 @@
+# Not part of the build: the sign-off ECO's hook sources this only where TOP_OUTPUT_TRIM_TCL is
+# given, and flow/top/skew.mk leaves it out. It ran in two trial builds of run W
+# (runs/top_skew_eco.rst), from commits 282d750 and daa7be1 with the settings
+# TOP_TRIM_PORTS="lad_ready fil_ready" TOP_TRIM_SLEW=100 TOP_TRIM_FLAVOR=R.
+#
 # Outputs timed against the mean of all registers (lad_ready and fil_ready on the west edge)
 # have a narrow window between setup at the slow corner and hold at the fast one, so their paths
-# carry hold buffers; a weak cell among them that drives a long wire costs the slow corner twice
-# what it gives the fast one. On the worst setup path to each output in TOP_TRIM_PORTS, a cell
-# whose output slew is over TOP_TRIM_SLEW ps is sized up one drive strength, in the threshold
-# voltage TOP_TRIM_FLAVOR. In flat timing of the run W layout, the weak inverters on the paths
-# to fil_ready and lad_ready (INVx1, LVT) as INVx2 in RVT left hold at the fast corner at +2.0
-# and +6.2 ps and setup at the slow corner at -66.1 and -37.2 ps; INVx2 in LVT left fil_ready's
-# hold at -0.3 ps.
+# carry hold buffers; a weak cell among them that drives a long wire costs the slow corner about
+# twice what it gives the fast one. On the worst setup path to each output in TOP_TRIM_PORTS, a
+# cell whose output slew is over TOP_TRIM_SLEW ps is sized up one drive strength, in the
+# threshold voltage TOP_TRIM_FLAVOR, and this session's hold repair leaves those outputs.
+#
+# What the trials showed: sized in the first round, the round's hold repair, which times an
+# output's hold from the reference register's late arrival, padded the paths again (flat setup
+# -113.9 ps); with that repair kept off the outputs, the setup repair sped their paths up and flat
+# hold at FF fell to -19.2 ps. A trim that holds needs the ECO to repair these outputs' hold
+# against flat timing's reference, which it does not.
 
 namespace eval output_trim {}
 
@@ -50,6 +58,13 @@ proc output_trim::run {} {
     }
   }
   puts "output trim: $sized cells sized up"
+  # This session times an output's hold from the reference register's late arrival, where the
+  # sign-off takes its early one: run V's sign-off read hold at FF at +86.5 ps for fil_ready
+  # and +93.7 ps for lad_ready. The binding hold of these outputs is flat timing's, against the
+  # mean of all registers, which the first ECO repairs (TOP_OUTPUT_HOLD_WEST) and make top-flat
+  # checks; the hold repair of this ECO leaves them, in this session only, so that it does not
+  # pad again what the sizing took out.
+  set_false_path -hold -to [get_ports $::env(TOP_TRIM_PORTS)]
 }
 
 output_trim::run

@@ -13,14 +13,7 @@ TOP_SKEW_PORT_WINDOW ?= 30
 # slice's edge (the rows stop 2 um from a slice), which shortens the wire over the slice.
 TOP_EDGE_SLEW ?= 280
 TOP_EDGE_GAP ?= 2.3
-# West outputs (output_trim.tcl): a cell over TOP_TRIM_SLEW ps on the worst path to one of them
-# is sized up one step, in RVT.
-TOP_TRIM_PORTS ?= lad_ready fil_ready
-TOP_TRIM_SLEW ?= 100
-TOP_TRIM_FLAVOR ?= R
-TOP_SKEW_SETTINGS = TOP_TRIM_PORTS="$(TOP_TRIM_PORTS)" TOP_TRIM_SLEW=$(TOP_TRIM_SLEW) TOP_TRIM_FLAVOR=$(TOP_TRIM_FLAVOR) \
-  TOP_OUTPUT_TRIM_TCL=$(CURDIR)/flow/top/output_trim.tcl \
-  TOP_EDGE_SLEW=$(TOP_EDGE_SLEW) TOP_EDGE_GAP=$(TOP_EDGE_GAP) \
+TOP_SKEW_SETTINGS = TOP_EDGE_SLEW=$(TOP_EDGE_SLEW) TOP_EDGE_GAP=$(TOP_EDGE_GAP) \
   TOP_EDGE_CELLS_TCL=$(CURDIR)/flow/top/edge_cells.tcl \
   TOP_SKEW_CELL=$(TOP_SKEW_CELL) TOP_SKEW_SETUP_MARGIN=$(TOP_SKEW_SETUP_MARGIN) \
   TOP_SKEW_HOLD_MARGIN=$(TOP_SKEW_HOLD_MARGIN) TOP_SKEW_MAX_PADS=$(TOP_SKEW_MAX_PADS) \
