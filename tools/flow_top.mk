@@ -221,7 +221,7 @@ define top_signoff_eco_round
 endef
 
 $(TOP_BUILD)/signoff_eco.inputs: $(TOP_BUILD)/eco.odb FORCE
-	$(call top_digest,$(TOP_BUILD)/eco.odb flow/top/write_def.tcl flow/top/rc_extract.tcl $(TOP_RC_LEFS) $(TOP_ROUTE_CONFIG) tools/hooks/top_signoff_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/skew.mk flow/top/useful_skew.tcl flow/top/edge_cells.tcl flow/top/output_trim.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_HOLD_MARGIN) $(TOP_SIGNOFF_ECO_PORT_MARGIN) $(TOP_SIGNOFF_ECO_MAX_SLEW) $(TOP_SKEW_SETTINGS))
+	$(call top_digest,$(TOP_BUILD)/eco.odb flow/top/write_def.tcl flow/top/rc_extract.tcl $(TOP_RC_LEFS) $(TOP_ROUTE_CONFIG) tools/hooks/top_signoff_eco.tcl flow/top/report_routed.tcl flow/top/port_hold_margin.tcl flow/top/clock_procs.tcl flow/top/skew.mk flow/top/useful_skew.tcl flow/top/edge_cells.tcl $(FXAGG_SLICE_VIEWS)/clock_slow.rpt $(FXAGG_SLICE_VIEWS)/clock_fast.rpt $(TOP_SDC),$(TOP_ROUTE_CORES) $(TOP_SIGNOFF_ECO_AREA_PER_PERIOD) $(TOP_SIGNOFF_ECO_SETUP_MARGIN) $(TOP_SIGNOFF_ECO_HOLD_MARGIN) $(TOP_SIGNOFF_ECO_PORT_MARGIN) $(TOP_SIGNOFF_ECO_MAX_SLEW) $(TOP_SKEW_SETTINGS))
 
 # two rounds, each on a fresh extraction of the last; the last round's log stays as the
 # variant's 6_1_fill.log, which the route check reads

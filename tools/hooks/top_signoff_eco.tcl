@@ -38,7 +38,8 @@ eco_slack before
 if {[info exists ::env(TOP_EDGE_CELLS_TCL)]} {
   source $::env(TOP_EDGE_CELLS_TCL)
 }
-# weak cells on the paths to the outputs with a narrow window are sized up
+# weak cells on the paths to the outputs with a narrow window are sized up, only where
+# TOP_OUTPUT_TRIM_TCL is given (the build leaves it out: flow/top/output_trim.tcl)
 if {[info exists ::env(TOP_OUTPUT_TRIM_TCL)]} {
   source $::env(TOP_OUTPUT_TRIM_TCL)
 }
