@@ -16,6 +16,16 @@ west column, the margins, the middle channel and the east column, the M7 supply 
 the power-only M8 and M9 left out. The routed slice is in
 [doc/images/slice_route.png](doc/images/slice_route.png).
 
+## Next build: run W
+
+Run W (runs/top_skew_eco.rst) repairs run V's routed top again on OpenROAD's extraction, with
+useful skew at the clock-gate enables and late register ends and the cells of long nets over a
+slice moved to its edge (commits 282d750 to cd1b40a). On a scratch timing of its final layout on
+the sign-off's extraction, setup at SS misses at one end by 8.9 ps, hold at FF is +5.5 ps and no
+pin breaks the slew limit. Its full sign-off started at 00:37 UTC on 2026-12-25 from ef8aee2, on a
+machine running nothing else, and had not ended when this was written; the tables below are still
+run V's.
+
 ## Present build: run V
 
 Run V is run U's layout (runs/status_crossing.rst: the RTL in which STATUS crosses to `hclk` as
