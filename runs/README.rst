@@ -361,6 +361,16 @@ standard-cell area without macros.
      - 0 router violations
      - --
      - top_signoff_eco.rst
+   * - run W
+     - top
+     - run V's first ECO repaired again twice on OpenROAD's extraction, with cells of long nets over a slice moved to its edge and useful skew at the ends that sizing cannot reach, GDS; own checks and hand-off passed, flat setup listed; top full sign-off passed all that ended but lvs (tool row) and slack (listed), its DRC not ended in the session
+     - -19.7 (flow), -9.3 (sign-off, 1 end), -89.9 (flat)
+     - -225 (flow), -9.3 (sign-off)
+     - +7.1 (flow), +5.5 (sign-off), +7.1 (flat)
+     - 0
+     - 0 router violations; top DRC not ended
+     - --
+     - top_skew_eco.rst
    * - top routed trial
      - top
      - stock clock tree, global route stopped (did not converge)

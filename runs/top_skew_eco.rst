@@ -124,10 +124,81 @@ Two builds came before this one, each on the same ``eco.odb``:
   two outputs, the setup repair sped their paths up and flat hold at FF fell to -19.2 ps. The trim
   stays in the tree, out of the build.
 
+Flat timing
+-----------
+
+``make top-flat`` on run W (from 03:45, beside the sign-off's DRC; see below):
+
+============================ ================== ================== ==================
+figure                       release 1.0        run V              run W
+============================ ================== ================== ==================
+setup SS (func, bist)        -73.9 ps           -83.2 ps           -89.9 ps
+setup FF                     +122.6 ps          +117.4 ps          +130.0 ps
+hold SS                      +24.2 ps           +24.2 ps           +24.2 ps
+hold FF (every mode)         +8.0 ps            +6.9 ps            +7.1 ps
+shift setup SS               +4,094.9 ps        +4,154.6 ps        +4,154.4 ps
+insertion SS / FF            890.4 / 599.4 ps   875.8 / 595.9 ps   875.6 / 595.5 ps
+skew across slices SS / FF   8.4 / 7.2 ps       11.5 / 10.3 ps     11.6 / 10.3 ps
+============================ ================== ================== ==================
+
+The worst flat setup end is the output ``fil_ready`` (-89.9 ps; ``lad_ready`` -68.6 ps, the spare
+gate's enable -33.7 ps); flat hold at FF is +7.1 ps at ``u_normalizer/compress_price[57]``.
+Run W's repairs left ``fil_ready``'s path 6.7 ps slower at SS than run V's, so the release
+figure for flat setup is not recovered; ``flow/check_flat.py`` passes with the flat setup and
+insertion rows, which carry these figures.
+
+The project's own checks
+------------------------
+
+On run W, from 03:45 to 04:10, beside the sign-off's DRC: ``make eqcheck-top`` EQUIVALENT for
+the synthesized and the final netlists; the gate-level reset, scan (125,324 flops, all on the 20 chains) and BIST runs pass, BIST taking 40,818 and 40,816 cycles from its start to the ports reopening; ``flow/check_layout.py``: SLVT 0.0% of 73,875
+cells, the widest channel 12.000 um; ``flow/check_wells.py``: all 7,078 n-wells reach a tap;
+``flow/check_route.py`` passes (0 violations, 0 opens; setup -19.7 ps at SS on the router's
+extraction, listed, hold +11.7 and +7.1 ps). ``make handoff`` wrote both levels' views again from run W's final layout and read them back (8 LEF, 6 Liberty views, both netlists linked, 3 + 3 SPEF, 3 SDC).
+
 The sign-off runs
 -----------------
 
 The top's full sign-off (``signoff run signoff/fxagg.toml -j 6 --record``, with the sign-off
 build, its final DEF and the slice views) started at 00:37 UTC from commit ef8aee2, whose pending
 list had lost the slew and record rows and carried run W's setup and port-register figures,
-with nothing else running on the machine.
+with nothing else running on the machine; its Python grew to 26.8 GB. The checks in the order
+they ended::
+
+    PASS  lock, size, structure, design, equiv (6 of 6), rtl (6 of 6), bench (15 of 15, 73 s of
+          runs), coverage (3 of 3), gatesim (22 of 22, 1,657 s), mutants (2 of 2, 2,805 s;
+          survivors 13, 15, 28, 29), placement, grid, crossings (11 of 11)
+    OPEN  lvs          6 of 7 items passed, 5280 s
+            fail wells: 5328 n-wells reach no tap (fill every row) ... [open: tool: ...]
+    PASS  macros (7 of 7), electrical (19 of 19, 8,680 s), parasitics (3 of 3)
+    OPEN  slack        52 of 54 items passed, 8695 s
+            fail setup/func/SS: -0.009322 ns (at least 0), bk1_ready to
+                 u_egress.u_bk1.u_spare_gate.u_icg/ENA; 1 of 35665 endpoints miss, by 0.009322 ns in all
+            fail setup/bist/SS: the same
+    PASS  corners (14 of 14), power (4 of 4, 9,027 s)
+    OPEN  ir           0 of 2 items passed, 12864 s
+            fail drop/VDD: 1.9717 % (at most 1.9), 13.8 mV at u_slice2 (597.672, 336.464)
+            fail drop/VSS: 1.977 % (at most 1.9), 13.8 mV at u_slice2 (597.672, 336.08)
+    PASS  exceptions (3 of 3)
+    OPEN  clocks       20 of 24 items passed, 13582 s
+            fail port_skew/func/TT/clk: 0.05483 ns (at most 0.04165), u_fill.u_port.port_data[20]
+                 at 0.5356, mean 0.5904; 202 of 691 port registers over (bist the same)
+            fail port_skew/func/FF/clk: 0.072397 ns (at most 0.04165), ... 237 of 691 port
+                 registers over (bist the same)
+    PASS  constrained (26 of 26), sdc (30 of 30)
+
+Hold at FF is +5.47 ps in every mode (``u_normalizer/multiply_price[57]`` into
+``compress_price[57]``), and the worst slew at SS 0.272 ns (``rebuffer8979/A``): the slew pin of
+run V is gone. The setup miss is the one end that the scratch timing predicted, 0.4 ps worse.
+
+Every failure stands on its row of ``signoff/pending``. The DRC check had drawn 481 of its 874
+windows at 04:25 UTC, about three a minute at ``-j 6``, so it would have needed until about
+06:40; the session ended before that, and routing, drc, levels, goals and record have no result.
+There is no verdict, and ``runs/signoff.csv`` keeps run L's figures for the top; the record row
+went back into ``signoff/pending`` after the run had started. Once the DRC was seen not to end in
+the session (03:45), the project's own checks, flat timing and ``make handoff`` ran beside it, on
+up to four threads.
+
+Not run: ``signoff run --release``, the drop budgets (``make ir-budget``,
+``make ir-budget-signoff-solver``), which read the top's power table from a finished run, and a
+local CI run on a clean checkout of the landed commit.
