@@ -12,7 +12,7 @@ The causes
 ----------
 
 Timed on the sign-off's own extraction of run V's final layout (a scratch session with the
-sign-off's libraries, SDC helper and SPEF; its register ends read within 0.3 ps of the sign-off's
+sign-off's libraries, SDC procedures and SPEF; its register ends read within 0.3 ps of the sign-off's
 report), the ends that the sizing repair left were:
 
 * clock-gate enables (``u_egress.u_bk1.u_spare_gate`` -25.3 ps, the normalizer's code gate
@@ -97,7 +97,7 @@ Timing on the sign-off's extraction
 -----------------------------------
 
 OpenROAD's extraction of the final DEF (``flow/top/rc_extract.tcl``), timed in scratch sessions
-with the sign-off's own Liberty list, SDC helper and constraints, one mode and corner each (the
+with the sign-off's own Liberty list, SDC procedures and constraints, one mode and corner each (the
 same method read run V's register ends within 0.3 ps of its sign-off report; it reads the two
 west outputs 98.6 ps lower than the sign-off, which times their budgets from the reference
 register's other edge, so they are given as the sign-off would read them):
